@@ -29,6 +29,10 @@ leaves on ``hdr_out_data`` with ``hdr_out_valid`` high exactly eight cycles
 later. A header that is on the inputs in cycle n is on the outputs in cycle
 n+8, whatever the traffic before and after it.
 
+While ``hdr_out_valid`` is low, ``hdr_out_data`` keeps the value of the last
+header that left, because the output bank is clock-gated; before the first
+header after power-up it is undefined.
+
 For each ALU i (0 to 31) the block picks one 40-bit slot from the two
 instruction words that the header hits, runs it, and writes the result into
 container i. A table that does not hit, or whose enable bit is clear, gives no
@@ -270,6 +274,9 @@ reset. Every response is OKAY or SLVERR.
 A write whose ``axi_wstrb`` is not 4'b1111 is refused with SLVERR and changes
 nothing. A write to a read-only or unmapped address, and a read of an
 unmapped address, is refused with SLVERR; a refused read returns zero data.
+
+``axi_rdata``, ``axi_rresp`` and ``axi_bresp`` are zero whenever their
+channel's valid is low.
 
 Every AXI input is captured by ``axi_clk`` registers beside the south edge,
 and every AXI output is driven straight from an ``axi_clk`` register. A held
@@ -513,10 +520,17 @@ No port accepts a transfer while the logic behind it is in reset:
 
 A core reset is applied in two steps, so an AXI access never reaches a core in
 reset. The synchronized ``rst_n`` first blocks the AXI slave from accepting.
-The core logic is reset four ``clk`` cycles later, by which time every access
-that was accepted has had its result passed back to the AXI domain. The
+The core logic is reset nine ``clk`` cycles later, by which time every access
+that was accepted has had its result passed back to the AXI domain. Nine is
+the worst case: a write and a read can both be accepted at the last ``axi_clk``
+edge before the block is seen, and they are served in turn, so the read's
+response register loads at the tenth ``clk`` edge after the block rises. The
 AXI slave stays blocked until the core reset has ended. An accepted access
 that meets an AXI reset is dropped together with its response.
+
+Because of this delay, ``rst_n`` must be held low for at least 11 ``clk``
+cycles. Headers that enter in the cycles between the block and the core reset
+are lost in the pipeline, and :doc:`interface` gives the exact edges.
 
 Scan
 ----

@@ -1,0 +1,40 @@
+// Instruction SRAM with BIST access
+
+module sram_64x256 (
+  input  logic clk,
+  input  logic chip_enable,
+  input  logic write_enable,
+  input  logic [5:0] address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data,
+  input  logic bist_mode,
+  input  logic bist_chip_enable,
+  input  logic bist_write_enable,
+  input  logic [5:0] bist_address,
+  input  logic bist_check,
+  input  logic bist_expect,
+  output logic bist_error
+);
+
+  logic macro_chip_enable;
+  logic macro_write_enable;
+  logic [5:0] macro_address;
+
+  // Select the port owner. The top selects the write data, once for both memories.
+  assign macro_chip_enable = bist_mode ? bist_chip_enable : chip_enable;
+  assign macro_write_enable = bist_mode ? bist_write_enable : write_enable;
+  assign macro_address = bist_mode ? bist_address : address;
+
+  fakeram7_64x256 u_macro (
+    .rd_out(read_data),
+    .addr_in(macro_address),
+    .we_in(macro_write_enable),
+    .wd_in(write_data),
+    .clk(clk),
+    .ce_in(macro_chip_enable)
+  );
+
+  // Compare a BIST read against its background in the cycle after the read
+  assign bist_error = bist_check & (|(read_data ^ {256{bist_expect}}));
+
+endmodule
