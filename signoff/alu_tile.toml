@@ -34,3 +34,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops, stitched and the scan outputs gated after synthesis"
+
+# Scan chains and their ports are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and scan-output gates are added by the flow after placement"
