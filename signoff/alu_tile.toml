@@ -35,9 +35,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops, stitched and the scan outputs gated after synthesis"
 
-# Scan chains and their ports are stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and scan-output gates are added by the flow after placement"
+# Port budgets of the tile, derived from the top floorplan in the tile's SDC
+[[timing.port]]
+name = ["in_*", "clk_en", "scan_en", "scan_in*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["out_result*", "scan_out*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.830]
+output_ns = [0.0, 0.830]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

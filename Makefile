@@ -1,0 +1,80 @@
+# Aabenraa-ALU implementation
+
+NUM_THREADS ?= 4
+export NUM_THREADS
+
+TILE := build/alu_tile
+TOP := build/alu_top
+CORNERS := SS TT FF
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE tile-synth tile-floorplan tile-place tile-views tile-checks tile-early \
+	top-synth top-floorplan top-place ci-flow
+
+FORCE:
+
+# Run one stage of a block: block, log name, command. Each stage logs its
+# run time and peak memory beside its log.
+define stage
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): $(2)"
+	@BLOCK=$(1) /usr/bin/time -f '$(2) %e s %M kB' -o build/$(1)/logs/$(2).time \
+		$(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -30 build/$(1)/logs/$(2).log; exit 1; }
+	@cat build/$(1)/logs/$(2).time
+endef
+
+# Stage stamps, rewritten only when the content of a stage's inputs changes
+build/%/stamps/synth: FORCE
+	@BLOCK=$* tclsh flow/common/stamp.tcl synth $@
+
+build/%/stamps/floorplan: build/%/1_synth.v FORCE
+	@BLOCK=$* tclsh flow/common/stamp.tcl floorplan $@
+
+build/%/stamps/place: build/%/2_floorplan.odb FORCE
+	@BLOCK=$* tclsh flow/common/stamp.tcl place $@
+
+build/%/stamps/views: build/%/3_place.odb FORCE
+	@BLOCK=$* tclsh flow/common/stamp.tcl views $@
+
+# Stages of any level
+build/%/1_synth.v: build/%/stamps/synth
+	$(call stage,$*,1_synth,yosys -c flow/common/synth.tcl)
+
+build/%/2_floorplan.odb: build/%/stamps/floorplan
+	$(call stage,$*,2_floorplan,$(OPENROAD) flow/common/floorplan.tcl)
+
+build/%/3_place.odb: build/%/stamps/place
+	$(call stage,$*,3_place,$(OPENROAD) flow/common/place.tcl)
+
+# Tile
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-place: $(TILE)/3_place.odb
+
+# Tile views for the top, each corner in its own session
+tile-views: $(TILE)/views/alu_tile.lef $(foreach corner,$(CORNERS),$(TILE)/views/alu_tile_$(corner).lib)
+
+$(TILE)/views/alu_tile.lef: $(TILE)/stamps/views
+	$(call stage,alu_tile,4_views_lef,env VIEW=lef $(OPENROAD) flow/common/views.tcl)
+
+$(TILE)/views/alu_tile_%.lib: $(TILE)/stamps/views
+	$(call stage,alu_tile,4_views_$*,env VIEW=$* $(OPENROAD) flow/common/views.tcl)
+
+# Tile checks: flow logs and reports, floorplan and scan targets
+tile-checks: $(TILE)/3_place.odb
+	$(call stage,alu_tile,3_checks,$(OPENROAD) flow/common/checks.tcl)
+	python3 scripts/check_flow.py $(TILE)
+	openroad -python -no_splash -exit -threads $(NUM_THREADS) scripts/check_floorplan.py alu_tile $(TILE)/3_place.odb
+
+tile-early: $(TILE)/3_place.odb
+	signoff run signoff/alu_tile.toml --early $(TILE)/3_place.odb
+
+# Top
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+
+# CI: the tile through placement, and its checks
+ci-flow: tile-checks
