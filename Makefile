@@ -78,3 +78,9 @@ top-place: $(TOP)/3_place.odb
 
 # CI: the tile through placement, and its checks
 ci-flow: tile-checks
+
+# Every landing: function checks of both levels, the tile through placement,
+# early sign-off of both levels, and the own checks on damaged copies
+.PHONY: ci
+ci:
+	NUM_THREADS=$(NUM_THREADS) bash scripts/run_ci.sh
