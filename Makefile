@@ -6,6 +6,7 @@ export NUM_THREADS
 TILE := build/alu_tile
 TOP := build/alu_top
 CORNERS := SS TT FF
+TILE_VIEWS_SOURCE ?= 6_final
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 
 .DELETE_ON_ERROR:
@@ -35,8 +36,8 @@ build/%/stamps/floorplan: build/%/1_synth.v FORCE
 build/%/stamps/place: build/%/2_floorplan.odb FORCE
 	@BLOCK=$* tclsh flow/common/stamp.tcl place $@
 
-build/%/stamps/views: build/%/3_place.odb FORCE
-	@BLOCK=$* tclsh flow/common/stamp.tcl views $@
+build/%/stamps/views: build/%/$(TILE_VIEWS_SOURCE).odb FORCE
+	@BLOCK=$* VIEWS_SOURCE=$(TILE_VIEWS_SOURCE) tclsh flow/common/stamp.tcl views $@
 
 # Stages of any level
 build/%/1_synth.v: build/%/stamps/synth
@@ -57,10 +58,10 @@ tile-place: $(TILE)/3_place.odb
 tile-views: $(TILE)/views/alu_tile.lef $(foreach corner,$(CORNERS),$(TILE)/views/alu_tile_$(corner).lib)
 
 $(TILE)/views/alu_tile.lef: $(TILE)/stamps/views
-	$(call stage,alu_tile,4_views_lef,env VIEW=lef $(OPENROAD) flow/common/views.tcl)
+	$(call stage,alu_tile,7_views_lef,env VIEW=lef VIEWS_SOURCE=$(TILE_VIEWS_SOURCE) $(OPENROAD) flow/common/views.tcl)
 
 $(TILE)/views/alu_tile_%.lib: $(TILE)/stamps/views
-	$(call stage,alu_tile,4_views_$*,env VIEW=$* $(OPENROAD) flow/common/views.tcl)
+	$(call stage,alu_tile,7_views_$*,env VIEW=$* VIEWS_SOURCE=$(TILE_VIEWS_SOURCE) $(OPENROAD) flow/common/views.tcl)
 
 # Tile checks: flow logs and reports, floorplan and scan targets
 tile-checks: $(TILE)/3_place.odb
@@ -84,3 +85,35 @@ ci-flow: tile-checks
 .PHONY: ci
 ci:
 	NUM_THREADS=$(NUM_THREADS) bash scripts/run_ci.sh
+
+# Stages after placement: clock tree, routing with fill, and the final
+# database with its DEF, GDS, netlist and parasitics
+.PHONY: tile-cts tile-route tile-final tile-power-sources
+
+build/%/stamps/cts: build/%/3_place.odb FORCE
+	@BLOCK=$* tclsh flow/common/stamp.tcl cts $@
+
+build/%/stamps/route: build/%/4_cts.odb FORCE
+	@BLOCK=$* tclsh flow/common/stamp.tcl route $@
+
+build/%/stamps/finish: build/%/5_route.odb FORCE
+	@BLOCK=$* tclsh flow/common/stamp.tcl finish $@
+
+build/%/4_cts.odb: build/%/stamps/cts
+	$(call stage,$*,4_cts,$(OPENROAD) flow/common/cts.tcl)
+
+build/%/5_route.odb: build/%/stamps/route
+	$(call stage,$*,5_route,$(OPENROAD) flow/common/route.tcl)
+
+build/%/6_final.odb: build/%/stamps/finish
+	$(call stage,$*,6_final,$(OPENROAD) flow/common/finish.tcl)
+
+tile-cts: $(TILE)/4_cts.odb
+tile-route: $(TILE)/5_route.odb
+tile-final: $(TILE)/6_final.odb
+
+# Feed points of the tile's IR run where the top's M7 straps cross its M6
+# straps, written into the tile's sign-off configuration
+tile-power-sources: $(TILE)/6_final.odb
+	openroad -python -no_splash -exit -threads $(NUM_THREADS) scripts/tile_power_sources.py \
+		$(TILE)/6_final.odb $(TOP)/tile_m7_offsets.txt signoff/alu_tile.toml

@@ -67,6 +67,9 @@ step flow_tile make ci-flow NUM_THREADS="$threads"
 step early_tile signoff run signoff/alu_tile.toml --early build/alu_tile/3_place.odb \
   --out "$out/early_tile"
 
+# Tile views from its clock tree, which the top reads as a black box
+step views_tile make tile-views TILE_VIEWS_SOURCE=4_cts NUM_THREADS="$threads"
+
 # Top synthesis and its constraints on the synthesized netlist
 step synth_top make top-synth NUM_THREADS="$threads"
 step early_top signoff run signoff/alu_top.toml --early build/alu_top/1_synth.v \

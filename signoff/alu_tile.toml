@@ -8,11 +8,11 @@ design = "designs/alu_tile.json"
 name = "fakeram7_64x256"
 model = ["tb/fakeram7_64x256.sv"]
 
-# Netlist and layout of the flow; the layout is the placed database until the
-# route stage lands
+# Netlist, final database and GDS of the flow
 [files]
 synth = "build/alu_tile/1_synth.v"
-odb = "build/alu_tile/3_place.odb"
+odb = "build/alu_tile/6_final.odb"
+gds = "build/alu_tile/6_final.gds"
 
 # Modes, each read from the one constraint file
 [[mode]]

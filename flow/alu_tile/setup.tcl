@@ -50,3 +50,38 @@ set place_padding 0
 set min_routing_layer M2
 set max_routing_layer M6
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Clock tree, from the first Vt, with port delays counted from the built tree
+set clock_vt [lindex $vt_flavours 0]
+set clock_root_buffer BUFx12
+set clock_buffers {BUFx4 BUFx8 BUFx12}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set clock_wire_layer M5
+set min_clock_layer M4
+
+# Timing repair at the slow and the fast corner. Hold keeps 10 ps in hand,
+# because the top's flat timing sees the tile's hold a few ps worse than the
+# tile alone.
+set repair_corners {SS FF}
+set setup_margin [setting SETUP_MARGIN 10]
+set hold_margin [setting HOLD_MARGIN 10]
+
+# Every input has a hold check against the mean clock arrival with no
+# minimum delay outside, so about 1,500 paths need delay. Hold repair may
+# use the platform's delay cells, which the placement's dont-use list bars.
+set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set hold_buffer_percent 50
+
+# Routing: signals on the placement's layers up to M6, fill of the first Vt
+# in every row. Global routing keeps a fifth of each layer for the detailed
+# router. A quarter overflowed beside the pin edge once hold repair had
+# added its delay cells there.
+set route_layer_adjustment 0.20
+set fill_cells {FILLERxp5 FILLER}
+
+# Views for the top, from the final database unless VIEWS_SOURCE names an
+# earlier stage (4_cts lets the top start before the tile is routed)
+set views_source [setting VIEWS_SOURCE 6_final]
+set stage_inputs [dict create \
+  views [list $build_dir/$views_source.odb]]

@@ -15,9 +15,14 @@ source $platform_dir/setRC.tcl
 set_dont_use $flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Place globally, driven by timing and by routing congestion
-global_placement -timing_driven -routability_driven -density $place_density \
-  -pad_left $place_padding -pad_right $place_padding
+# Place globally, driven by timing and, where the level asks for it, by
+# routing congestion
+set place_options [list -timing_driven -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding]
+if {![info exists place_routability] || $place_routability} {
+  lappend place_options -routability_driven
+}
+global_placement {*}$place_options
 
 # Stitch the chains by location
 if {[llength $scan_domains]} {

@@ -16,7 +16,13 @@ set inputs [dict create \
   floorplan [list $build_dir/1_synth.v flow/common/floorplan.tcl flow/common/scan.tcl \
     flow/$block/floorplan.tcl flow/$block/pdn.tcl $sdc_file {*}$macro_lefs {*}[dict get $macro_libs SS]] \
   place [list $build_dir/2_floorplan.odb flow/common/place.tcl flow/common/scan.tcl $sdc_file] \
-  views [list $build_dir/3_place.odb flow/common/views.tcl $sdc_file {*}[concat {*}[dict values $macro_libs]]]]
+  cts [list $build_dir/3_place.odb flow/common/cts.tcl flow/common/corners.tcl flow/$block/clock.tcl \
+    $sdc_file {*}[concat {*}[dict values $macro_libs]]] \
+  route [list $build_dir/4_cts.odb flow/common/route.tcl flow/common/corners.tcl $sdc_file \
+    {*}[concat {*}[dict values $macro_libs]]] \
+  finish [list $build_dir/5_route.odb flow/common/finish.tcl flow/common/corners.tcl flow/common/stream_gds.py \
+    $sdc_file {*}[concat {*}[dict values $macro_libs]]] \
+  views [list flow/common/views.tcl $sdc_file {*}[concat {*}[dict values $macro_libs]]]]
 if {[info exists stage_inputs] && [dict exists $stage_inputs $stage]} {
   dict lappend inputs $stage {*}[dict get $stage_inputs $stage]
 }

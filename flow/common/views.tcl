@@ -1,25 +1,39 @@
-# Abstract and timing views of a placed block, one per session
+# Abstract and timing views of a block, one per session
 
 source flow/common/config.tcl
 source flow/$block/setup.tcl
 set_thread_count $threads
 set view $::env(VIEW)
+set database $build_dir/$views_source.odb
 file mkdir $build_dir/views
 
 # Abstract with every pin and obstruction
 if {$view eq "lef"} {
-  read_db $build_dir/3_place.odb
+  read_db $database
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$block.lef
-  puts "views: wrote $build_dir/views/$block.lef"
+  puts "views: wrote $build_dir/views/$block.lef from $database"
   exit
 }
 
-# Timing model of one corner, from constraints without input drivers
+# Take the model from a built clock tree only. On the placed block the root
+# gate drives every flop through one unbuffered net, whose delay of about
+# 3 ns would stand in the model as the clock's insertion delay.
+if {[string match {[123]_*} $views_source]} {
+  error "views: $views_source has no clock tree, so its timing model would be wrong"
+}
+
+# Timing model of one corner, on the built tree with extracted parasitics
+# where the stage wrote them, from constraints without input drivers
 read_libraries $view
-read_db $build_dir/3_place.odb
+read_db $database
 set views_without_drivers 1
+set ::clock_tree_built 1
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $build_dir/$views_source.spef]} {
+  read_spef $build_dir/$views_source.spef
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${block}_$view -cell_name $block $build_dir/views/${block}_$view.lib
-puts "views: wrote $build_dir/views/${block}_$view.lib"
+puts "views: wrote $build_dir/views/${block}_$view.lib from $database"

@@ -1,0 +1,67 @@
+# alu_top power grid
+
+# Supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Place the M7 straps
+# A VDD strap sits the same distance from the west edge of every tile, with straps of both nets
+# near each end of the tile. Offsets count from the core's edge to a strap's centre line.
+set m7_pitch_um [expr {$m7_pitch / double($dbu)}]
+set tile_strap_offset [expr {(($tile_width - $m7_pitch / 2) % $m7_pitch) / 2}]
+set tile_strap_offset [expr {($tile_strap_offset / [to_dbu 0.064]) * [to_dbu 0.064] + [to_dbu 0.016]}]
+set m7_offset [expr {($tiles_x0 + $tile_strap_offset - $core_x0) % $m7_pitch}]
+set m7_offset_um [expr {$m7_offset / double($dbu)}]
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch_um \
+  -spacing [expr {$m7_pitch_um / 2 - $m7_width}] -offset $m7_offset_um
+
+# Lay M8 and M9 under the bumps
+# Two straps of each net pass under every bump pad (16 um), VDD at -6 and +2 um and VSS at -2 and
+# +6 um from the bump's centre, so a bump of either net has its own net's straps beneath it. The
+# straps run to the die's edges, where they also give the grid its pins.
+set bump_strap_spacing [expr {4.0 - $bump_strap_width}]
+foreach centre_offset $bump_strap_offsets {
+  set first_centre [expr {$bump_pitch / 2 + $centre_offset}]
+  add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -pitch $bump_pitch \
+    -spacing $bump_strap_spacing -offset [expr {$first_centre - $core_y0 / double($dbu)}] -extend_to_boundary
+  add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -pitch $bump_pitch \
+    -spacing $bump_strap_spacing -offset [expr {$first_centre - $core_x0 / double($dbu)}] -extend_to_boundary
+}
+
+# Connect the core grid
+# The V6 and V8 arrays get wider cut pitches than pdngen's defaults, which break the spacing rules of
+# the ASAP7 deck. The rails on M1 and M2 share one cut every 1.08 um instead of one every 36 nm, which
+# would give each rail 16,000 cuts and make every grid check take minutes.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 1.08
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles
+# The tile's M6 straps are its supply pins. The core's M7 straps cross them at the offsets above.
+define_pdn_grid -macro -name tiles -cells $tile_master -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs
+# M5 straps cross the macro's M4 supply rails, and two pairs of M6 straps lift them to M7. Each M6
+# strap takes six of the tracks that the spine's bus can use over the macro.
+define_pdn_grid -macro -name srams -cells $sram_master -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -pitch 4.32 -spacing 2.04 -offset 1.0
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -pitch 23.4 -spacing 1.0 -offset 5.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# Give M8 and M9 the resistance of the extraction rules
+# The platform leaves both layers without one, which stops any grid analysis of the database (PSM-0021).
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,103 @@
+# alu_top settings
+
+set top_module alu_top
+
+# Views of the hardened tile and the SRAM
+set tile_views [setting TILE_VIEWS build/alu_tile/views]
+set sram_lef $platform_dir/lef/fakeram7_64x256.lef
+set sram_lib $platform_dir/lib/NLDM/fakeram7_64x256.lib
+set macro_lefs [list $sram_lef $tile_views/alu_tile.lef]
+set macro_libs [dict create]
+foreach corner {SS TT FF} {
+  dict set macro_libs $corner [list $sram_lib $tile_views/alu_tile_$corner.lib]
+}
+
+# Synthesis
+# The tile and the SRAM are black boxes, read as cells of their slow-corner Liberty, whose ports are
+# those of the tile's RTL.
+set rtl_files [setting RTL_FILES [list \
+  rtl/alu_pkg.sv \
+  rtl/clock_gate.sv \
+  rtl/reset_sync.sv \
+  rtl/slot_merge.sv \
+  rtl/sram_64x256.sv \
+  rtl/imem.sv \
+  rtl/cfg_regs.sv \
+  rtl/axi_slave.sv \
+  rtl/mbist_ctrl.sv \
+  rtl/alu_top.sv]]
+set top_parameters {}
+set blackboxes {}
+set synth_args [setting SYNTH_ARGS {}]
+set vt_flavours [setting VT_FLAVOURS {LVT RVT SLVT}]
+
+# Give ABC 450 ps of the 833 ps period at the slow corner, since the spine's paths are mostly wire
+set abc_delay [setting ABC_DELAY 450]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+
+# Constraints, read from the floorplan on, in the flow's own mode
+set sdc_file flow/alu_top/constraints/alu_top.sdc
+set sdc_mode flow
+
+# Die on the bump grid, 10 x 6 pitches of 50 um
+set bump_pitch 50.0
+set die_bumps_x 10
+set die_bumps_y 6
+set core_margin 2.16
+set tap_distance 25
+
+# Tiles, found by master and numbered from the instance name (g_tile[t].u_tile, with or
+# without the netlist's escapes)
+set tile_master alu_tile
+set tile_pattern {g_tile\\?\[(\d+)\\?\]}
+set tile_channel_min 2.0
+set tile_channel_max 12.0
+
+# SRAMs, numbered by memory and macro (g_imem[m].u_imem.g_macro[k].u_sram.u_macro)
+set sram_master fakeram7_64x256
+set sram_pattern {g_imem\\?\[(\d)\\?\].*g_macro\\?\[(\d)\\?\]}
+set sram_pair_gap 20.0
+
+# Input bank at the west end of the spine, output bank at the east end, found by register name
+set bank_width 20.0
+set input_bank {in_header* in_adata* *.u_imem.read_address* *.u_imem.read$* u_in_gate.*}
+set output_bank {hdr_out_data* u_out_gate.*}
+
+# Keep-out around every macro
+set macro_halo 1.08
+
+# Tiles lie on the common grid of the placement sites and the M3, M5 and M7 tracks
+set macro_grid 1.728
+
+# Power grid
+set m7_max_pitch 20.0
+set m7_width 0.544
+set bump_strap_offsets {-6.0 2.0}
+set bump_strap_width 1.6
+set bump_pad 16.0
+
+# Pins
+set pin_depth 0.4
+
+# Scan: 15 chains of clk on scan_in[46:32], one of axi_clk on scan_in[47]
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_domains [list [list clk 32 15] [list axi_clk 47 1]]
+set scan_exclude {}
+set scan_out_gate AND2x2
+
+# Placement
+set place_density [setting PLACE_DENSITY 0.45]
+# The spine routes with no overflow at the first placement (global route at
+# 29.6% usage), and routability-driven placement of 45,000 cells among ten
+# macros and eight tiles did not finish in 33 minutes, so it is off
+set place_routability 0
+set place_padding 0
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Stage inputs beyond the common ones
+set stage_inputs [dict create floorplan [list flow/alu_top/ir_feeds.tcl]]

@@ -1,0 +1,82 @@
+# Routing stage
+
+source flow/common/config.tcl
+source flow/$block/setup.tcl
+source flow/common/corners.tcl
+set_thread_count $threads
+set reports $build_dir/reports
+file mkdir $reports
+
+# Read the clock tree database at the repair corners, with the port delays
+# counted from the built tree
+read_corners $repair_corners
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $flow_dont_use
+unset_dont_use [get_lib_cells [lmap base $hold_cells {string cat $base _ASAP7_75t_*}]]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
+
+# Route globally. Without -allow_congestion any overflow stops the stage.
+pin_access
+global_route -congestion_report_file $reports/5_congestion.rpt -verbose
+
+# Repair slew and capacitance, then setup and hold, on global-route
+# parasitics, legalize, and route globally again from the start. The
+# incremental mode of the router took over ten minutes on the thousands of
+# nets that hold repair moves, where a whole new route takes under one.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -congestion_report_file $reports/5_congestion_repair.rpt -verbose
+
+# Report slack at global route
+estimate_parasitics -global_routing
+report_corner_slack $repair_corners $reports/5_slack_global_route.txt
+report_clock_arrivals $repair_corners $reports/5_clock_tree_global_route.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_electrical_global_route.txt
+puts "route: global route [string trim [exec cat $reports/5_slack_global_route.txt]]"
+
+write_db $build_dir/5_1_global_route.odb
+
+# Route in detail on the signal layers set above, with M1 for pin access
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {![design_is_routed]} {
+  error "route: some nets are not routed"
+}
+
+# Check antennas by the technology's rules
+set antenna_violations [check_antennas -report_file $reports/5_antennas.txt]
+
+# Fill every row, then connect the fill's supplies
+filler_placement [lmap base $fill_cells {cell_name $base [lindex $vt_flavours 0]}]
+check_placement -verbose
+global_connect
+
+write_db $build_dir/5_route.odb
+puts "route: wrote $build_dir/5_route.odb"
+
+# Report slack on extracted parasitics. The database is written first,
+# because extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+report_corner_slack $repair_corners $reports/5_slack.txt
+report_clock_arrivals $repair_corners $reports/5_clock_tree.txt
+set channel [open $reports/5_route.txt w]
+puts $channel "router_violations $violations"
+puts $channel "antenna_violations $antenna_violations"
+close $channel
+foreach file {5_slack 5_clock_tree 5_route} {
+  puts "route: [string trim [exec cat $reports/$file.txt]]"
+}
