@@ -1,0 +1,136 @@
+Floorplan and power grid
+========================
+
+The sizes below are set by the scripts in ``flow/alu_tile`` and
+``flow/alu_top``, which find every object by query. The figures come from the
+first placements (``runs/001_tile_placement.rst`` and
+``runs/002_top_placement.rst``).
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Reason
+   * - Die
+     - 98.010 x 48.870 um
+     - 2:1, a whole number of sites and rows
+   * - Core
+     - 95.850 x 46.710 um
+     - 50% utilization after the scan swap (2,238 um2 of cells)
+   * - Signal pins
+     - 1,579 on the south edge, on M3 and M5
+     - the edge that faces the spine; vertical layers cross a horizontal edge
+   * - Pin order
+     - bit slices 0 to 15, then slots, clock, enable and scan, then slices 16 to 31
+     - bit b of every container word, action-data word and result lies together,
+       so each crossbar bit slice sits above its own pins
+   * - Supply pins
+     - 9 VDD and 9 VSS M6 straps across the full width
+     - the top's M7 straps land on them
+   * - Routing layers
+     - M1 to M6
+     - the specification's limit for the tile
+
+The root clock gate is placed in the first row right behind the ``clk`` pin,
+at the middle of the pin edge. The chains are stitched by location into four
+chains of 534 flip-flops, each with its pins at the centre of its quarter of
+the edge.
+
+Port budgets of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slowest tile input is a stage 3 register beside an SRAM pair that drives
+a tile pin up to 250 um away. Clock to output is about 70 ps, 250 um of
+buffered M5 and M6 about 190 ps, and the skew between the top's tree and the
+tile's about 40 ps, so with 5% derate about 320 ps are used outside. The
+tile's SDC gives 450 ps outside, which leaves 358 ps inside from the pin to the
+first register. The results go to the collect registers beside each tile
+column, at most about 100 um away (about 150 ps), and are also given 450 ps
+outside. The first top placement measured 546 ps for the broadcast, so this
+split is still open (see ``runs/002_top_placement.rst``).
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Reason
+   * - Die
+     - 500 x 300 um, 10 x 6 bump pitches
+     - both counts even, so abutted stages meet bumps of the same net
+   * - Tile columns
+     - four, at a pitch of 103.68 um, channels of 5.67 um
+     - the pitch is six M7 strap pitches (17.28 um), so the M7 straps land at the
+       same offsets in every tile
+   * - Tile rows
+     - tile 2c north (R0, pins south), tile 2c+1 south (MX, pins north)
+     - every tile pin faces the spine
+   * - Spine
+     - y = 51.0 to 248.9 um (198 um)
+     - at least 125 um for the wiring, see below
+   * - SRAM pairs
+     - five, at a pitch of 88.66 um, macros at y = 125.28 um
+     - in bit order under the columns that use their bits
+   * - Input and output banks
+     - fenced at the west and east ends of the spine
+     - beside their pins, which took the header out from -72 to +87 ps
+   * - Routing layers
+     - signals on M2 to M7, M8 and M9 power only
+     - the specification's limit for the top
+
+Macro k of memory 0 (MY, pins east) and macro k of memory 1 (R0, pins west)
+face each other across a 20 um gap that holds the merge and IR registers of
+their bits. Soft blockages keep logic out of the narrow channels between the
+backs of neighbouring pairs.
+
+Spine height
+~~~~~~~~~~~~
+
+About 2,100 signals run along the spine between columns 2 and 3: the 1,280
+bits of header and action data to every tile and the 768 result bits of
+columns 0 to 2. Across an SRAM only M6 (0.064 um pitch) is free, and beside it
+M4 (0.048 um pitch) as well. With 60% of these tracks usable for the bus, a
+spine of height H with a 46.8 um SRAM and 2 um keep-outs needs
+
+.. code-block:: text
+
+   0.6 * (H / 0.064 + (H - 50.8) / 0.048) >= 2100,  so H >= 125 um
+
+Six bump pitches leave 198 um between the tile rows. Four pitches would leave
+about 100 um, too little. Global route of the first placement used 29.6% of
+the resources with no overflow.
+
+Power grid
+----------
+
+The bumps form a 50 um checkerboard. Bump (i, j) is centred at
+(25 + 50i, 25 + 50j) um and is VDD where i + j is even. Under each bump's
+16 um pad, M9 (vertical) and M8 (horizontal) straps of 1.6 um run at -6 and
++2 um from the bump's centre line, one for each net, and each bump feeds
+eight points on its own net's straps. That gives 240 feed points for each net,
+written by ``flow/alu_top/ir_feeds.tcl`` from the built grid.
+
+M7 straps run over the tiles and the spine, 0.544 um wide, with a pitch of
+17.28 um for each net. Measured from the west edge of every tile (R0 and MX
+alike) they lie at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Offsets (um)
+   * - VDD
+     - 1.488, 18.768, 36.048, 53.328, 70.608, 87.888
+   * - VSS
+     - 10.128, 27.408, 44.688, 61.968, 79.248, 96.528
+
+A strap of each net lies within 10.2 um of both tile ends. The tile's own IR
+run is fed at these offsets on its M6 straps. A macro grid on M5 reaches the
+SRAMs' M4 supply pins, and the M1 and M2 rails have a via every 1.08 um.
