@@ -47,7 +47,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/alu_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": ["fakeram7_64x256", "alu_tile"],
   "platform": "asap7",
   "flow": null,
   "goal": null,
