@@ -819,6 +819,13 @@ def case_mbist():
     case.mbist_wait()
     case.read(m.ADDR_STATUS)
 
+    # A start at the very end of a test begins it again, so done must not rise early
+    for delay in range(628, 648):
+        case.mbist_start()
+        case.wait(delay)
+        case.mbist_start()
+        case.mbist_wait()
+
     # Stuck bits fail, with the macro in STATUS
     for memory, macro, bit, value in ((1, 2, 133, 1), (0, 4, 0, 0), (0, 0, 255, 1)):
         case.stuck(memory, macro, bit, value)
