@@ -82,9 +82,10 @@ Pipeline
      - spine to east edge
 
 The latency is eight cycles, one under the nine allowed. The spare cycle was
-kept for a register in the match-address path. The placed timing of the first
-trial netlist decides whether it is used; the decision and the path that
-justifies it are recorded in ``runs/``.
+kept for a register in the match-address path, and it is not used: at the
+first placement of the top, the match address reaches the farthest macro of
+memory 0 at 634.5 ps with 123.8 ps to spare before any timing repair
+(``runs/002_top_placement.rst``).
 
 Instruction word
 ----------------
