@@ -129,7 +129,7 @@ not been made yet and are listed in ``signoff/pending``.
        discarded and gets no response or a false OKAY.
      - serious
      - The synchronized core reset first blocks the AXI slave, and the core
-       is reset nine ``clk`` cycles later, when every accepted access has its
+       is reset eleven ``clk`` cycles later, when every accepted access has its
        response in the AXI domain.
      - ``reset_core`` (resets at several phases of continuous AXI traffic,
        every accepted access answered)

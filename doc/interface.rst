@@ -78,14 +78,15 @@ again at the ``axi`` edge of the response handshake.
 
 With nothing else in flight, when the later of AW and W completes at ``axi``
 edge a, ``axi_bvalid`` is high from ``axi`` edge a+2. When AR completes at a,
-``axi_rvalid`` is high from a+2.
+``axi_rvalid`` is high from a+3, because the core registers the read select
+twice.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 A complete write and a read held at the same time are served in turn: the
 write first after an AXI reset, afterwards the kind that was not served last.
-The second response comes two ``axi`` cycles after the first. A read and a
+The second response comes two or three ``axi`` cycles after the first. A read and a
 write of the same register held together therefore return the old or the new
 value according to that turn, so the order is free. If you need a fixed order,
 wait for the B response before you issue the read.
@@ -155,16 +156,16 @@ Let P be the first edge that samples ``rst_n`` low.
      - the readies are low from the first ``axi`` edge at or after P+2
    * - P+3
      - the last header that leaves normally is sampled here or earlier
-   * - P+4 to P+10
+   * - P+4 to P+12
      - headers sampled here are lost in the pipeline
-   * - P+11 onward
+   * - P+13 onward
      - the core logic is cleared at every edge until the reset has ended;
        ``hdr_out_valid`` is low
 
 Let P' be the first edge that samples ``rst_n`` high again. The core logic is
-cleared up to edge P'+10. The first header that is taken is the one sampled at
-P'+11, and the readies go high at the first ``axi`` edge at or after P'+11.
-Hold ``rst_n`` low for at least 11 ``clk`` cycles.
+cleared up to edge P'+12. The first header that is taken is the one sampled at
+P'+13, and the readies go high at the first ``axi`` edge at or after P'+13.
+Hold ``rst_n`` low for at least 13 ``clk`` cycles.
 
 Every transfer that the slave accepted before the block has its response
 register loaded before the core is cleared.

@@ -283,7 +283,9 @@ Every AXI input is captured by ``axi_clk`` registers beside the south edge,
 and every AXI output is driven straight from an ``axi_clk`` register. A held
 request is passed to the core domain by a four-phase handshake: the request
 stays high until the core acknowledges it, and the acknowledge stays high
-until the request falls. ``clk`` and ``axi_clk`` are synchronous (``axi_clk``
+until the request falls. The core acknowledges a write at the edge that takes
+it and a read two edges later, because the 40 staging words lie along the
+whole spine and their select is registered twice. ``clk`` and ``axi_clk`` are synchronous (``axi_clk``
 is ``clk`` divided by two, with rising edges on every second ``clk`` rising
 edge), so these are ordinary timed paths.
 
@@ -521,15 +523,16 @@ No port accepts a transfer while the logic behind it is in reset:
 
 A core reset is applied in two steps, so an AXI access never reaches a core in
 reset. The synchronized ``rst_n`` first blocks the AXI slave from accepting.
-The core logic is reset nine ``clk`` cycles later, by which time every access
-that was accepted has had its result passed back to the AXI domain. Nine is
-the worst case: a write and a read can both be accepted at the last ``axi_clk``
-edge before the block is seen, and they are served in turn, so the read's
-response register loads at the tenth ``clk`` edge after the block rises. The
+The core logic is reset eleven ``clk`` cycles later, by which time every
+access that was accepted has had its result passed back to the AXI domain.
+Eleven is the worst case: a write and a read can both be accepted at the last
+``axi_clk`` edge before the block is seen, they are served in turn, and the
+core answers a read two edges after it takes it, so the last response register
+loads at the twelfth ``clk`` edge after the block rises. The
 AXI slave stays blocked until the core reset has ended. An accepted access
 that meets an AXI reset is dropped together with its response.
 
-Because of this delay, ``rst_n`` must be held low for at least 11 ``clk``
+Because of this delay, ``rst_n`` must be held low for at least 13 ``clk``
 cycles. Headers that enter in the cycles between the block and the core reset
 are lost in the pipeline, and :doc:`interface` gives the exact edges.
 

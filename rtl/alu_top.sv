@@ -46,10 +46,11 @@ module alu_top
   output logic [47:0] scan_out
 );
 
-  // The core is first cleared at the tenth clk edge after the AXI block rises.
-  // In the worst case a write and a read are accepted at the second edge and
-  // served in turn, and the read's response register loads at the tenth edge.
-  localparam int RESET_DELAY = 9;
+  // The core is first cleared at the twelfth clk edge after the AXI block
+  // rises. In the worst case a write and a read are accepted at the second edge
+  // and served in turn, the core answers the read two edges after it takes it,
+  // and the last response register loads at the twelfth edge.
+  localparam int RESET_DELAY = 11;
 
   localparam int TOP_CHAINS = TOP_CLK_CHAINS + TOP_AXI_CHAINS;
 

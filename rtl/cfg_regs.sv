@@ -60,10 +60,19 @@ module cfg_regs
   logic [STAGE_WORDS-1:0][CONT_BITS-1:0] stage_word;
   logic [31:0] command_value;
   logic [31:0] status_value;
-  logic [31:0] read_value;
+  logic [31:0] register_value;
+  logic read_take;
+  logic read_select;
+  logic read_last;
+  logic [7:2] read_address;
+  logic read_is_stage;
+  logic read_error;
+  logic [2:0] read_group;
+  logic [IMEM_MACROS-1:0][CONT_BITS-1:0] group_word;
+  logic [31:0] register_word;
 
   // Request decode
-  assign take = request & ~acknowledge & ~core_reset & ~axi_reset;
+  assign take = request & ~acknowledge & ~read_select & ~read_last & ~core_reset & ~axi_reset;
   assign full_strobe = &request_wstrb;
   assign is_stage = request_address <= ADDR_STAGE39[11:2];
   assign is_command = request_address == ADDR_CMD[11:2];
@@ -81,21 +90,33 @@ module cfg_regs
   assign control_write = write_take & is_control & ~mbist_active;
   assign write_done = stage_write | command_start | abort | control_write;
 
-  // Handshake with the AXI slave
+  // Handshake with the AXI slave. A write is answered at the edge that takes
+  // it; a read two edges later, because the staging words lie along the whole
+  // spine and their 40-way select needs two register stages.
+  assign read_take = take & ~request_write;
+
   always_ff @(posedge clk) begin
     if (core_reset || axi_reset) begin
       acknowledge <= 1'b0;
-    end else if (take) begin
-      acknowledge <= 1'b1;
-    end else if (!request) begin
-      acknowledge <= 1'b0;
+      read_select <= 1'b0;
+      read_last <= 1'b0;
+    end else begin
+      read_select <= read_take;
+      read_last <= read_select;
+      if ((take && request_write) || read_last) begin
+        acknowledge <= 1'b1;
+      end else if (!request) begin
+        acknowledge <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      response_error <= request_write ? ~write_done : ~read_mapped;
-      response_rdata <= read_value;
+    if (take && request_write) begin
+      response_error <= ~write_done;
+    end else if (read_last) begin
+      response_error <= read_error;
+      response_rdata <= read_is_stage ? group_word[read_group] : register_word;
     end
   end
 
@@ -178,10 +199,29 @@ module cfg_regs
   assign command_value = {18'd0, command_op, 3'd0, command_table, 2'd0, command_address};
   assign status_value = {6'd0, mbist_fail_macro, 4'd0, mbist_fail, mbist_done, mbist_busy, mbist_active, 5'd0, pending & command_table, pending & command_readback, pending};
 
-  assign read_value = ({32{is_stage}} & stage_word[request_address[7:2]])
-                    | ({32{is_command}} & command_value)
-                    | ({32{is_status}} & status_value)
-                    | ({32{is_control}} & {30'd0, table_enable})
-                    | ({32{is_id}} & ID_VALUE);
+  assign register_value = ({32{is_command}} & command_value)
+                        | ({32{is_status}} & status_value)
+                        | ({32{is_control}} & {30'd0, table_enable})
+                        | ({32{is_id}} & ID_VALUE);
+
+  // Read select, first stage: the address, and the registers that are not staging
+  always_ff @(posedge clk) begin
+    if (read_take) begin
+      read_address <= request_address[7:2];
+      read_is_stage <= is_stage;
+      read_error <= ~read_mapped;
+      register_word <= register_value;
+    end
+  end
+
+  // Read select, second stage: one word of each macro's eight, beside its SRAM pair
+  always_ff @(posedge clk) begin
+    if (read_select) begin
+      read_group <= read_address[7:5];
+      for (int g = 0; g < IMEM_MACROS; g++) begin
+        group_word[g] <= stage_word[8 * g + int'(read_address[4:2])];
+      end
+    end
+  end
 
 endmodule

@@ -49,9 +49,9 @@ package alu_tb_pkg;
 
   // Cycles that the bench allows around a reset pin and a mode pin.
   // The pins pass two synchronizer flops and up to two axi_clk registers,
-  // and the core logic is reset nine cycles after the AXI slave is blocked.
+  // and the core logic is reset eleven cycles after the AXI slave is blocked.
   // With scan_mode high the pins drive the synchronized resets directly.
-  localparam int RESET_CORE_DELAY = 9;
+  localparam int RESET_CORE_DELAY = 11;
   localparam int RESET_OUTPUTS_KEPT = 2 + RESET_CORE_DELAY;
   localparam int RESET_RELEASE_CYCLES = 3 + RESET_CORE_DELAY;
   localparam int RESET_BLOCK_CYCLES = 6;
