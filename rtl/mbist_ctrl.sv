@@ -39,6 +39,8 @@ module mbist_ctrl
   logic element_end;
   logic last_op;
   logic finish;
+  logic finish_late;
+  logic check_late;
 
   // Pin registers
   always_ff @(posedge axi_clk) begin
@@ -98,13 +100,19 @@ module mbist_ctrl
   assign bist_write_data = element[0];
 
   // Compare each read in the cycle after it
+  // The wrappers register their compare results, so the results and the end
+  // of the test are taken one edge later, and only for compares of this test.
   always_ff @(posedge clk) begin
     if (core_reset || !active || start) begin
       bist_check <= 1'b0;
+      check_late <= 1'b0;
       finish <= 1'b0;
+      finish_late <= 1'b0;
     end else begin
       bist_check <= read_op;
+      check_late <= bist_check;
       finish <= last_op;
+      finish_late <= finish;
     end
   end
 
@@ -119,8 +127,8 @@ module mbist_ctrl
       done <= 1'b0;
       fail_macro <= '0;
     end else begin
-      done <= done | finish;
-      fail_macro <= fail_macro | bist_error;
+      done <= done | finish_late;
+      fail_macro <= fail_macro | (bist_error & {2*IMEM_MACROS{check_late}});
     end
   end
 

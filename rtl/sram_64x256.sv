@@ -34,7 +34,11 @@ module sram_64x256 (
     .ce_in(macro_chip_enable)
   );
 
-  // Compare a BIST read against its background in the cycle after the read
-  assign bist_error = bist_check & (|(read_data ^ {256{bist_expect}}));
+  // Compare a BIST read against its background in the cycle after the read.
+  // The result is registered beside the macro, because the controller sits at
+  // the spine's centre, up to 200 um away.
+  always_ff @(posedge clk) begin
+    bist_error <= bist_check & (|(read_data ^ {256{bist_expect}}));
+  end
 
 endmodule
