@@ -70,6 +70,9 @@ module cfg_regs
   logic [2:0] read_group;
   logic [IMEM_MACROS-1:0][CONT_BITS-1:0] group_word;
   logic [31:0] register_word;
+  logic stage_write_late;
+  logic [5:0] stage_write_word;
+  logic [31:0] stage_write_data;
 
   // Request decode
   assign take = request & ~acknowledge & ~read_select & ~read_last & ~core_reset & ~axi_reset;
@@ -171,8 +174,25 @@ module cfg_regs
     capture <= grant_any & command_readback;
   end
 
-  // Staging register
-  assign stage_clk_enable = stage_write | capture;
+  // Staging register. A write is taken into the core at the centre of the
+  // spine and reaches its word one edge later, because the words lie along
+  // the whole spine. A command is taken at least three edges after it.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stage_write_late <= 1'b0;
+    end else begin
+      stage_write_late <= stage_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_write) begin
+      stage_write_word <= request_address[7:2];
+      stage_write_data <= request_wdata;
+    end
+  end
+
+  assign stage_clk_enable = stage_write_late | capture;
 
   clock_gate u_stage_gate (
     .clk(clk),
@@ -187,8 +207,8 @@ module cfg_regs
     for (int i = 0; i < STAGE_WORDS; i++) begin
       if (capture) begin
         stage_word[i] <= capture_data[CONT_BITS*i +: CONT_BITS];
-      end else if (stage_write && request_address[7:2] == 6'(i)) begin
-        stage_word[i] <= request_wdata;
+      end else if (stage_write_late && stage_write_word == 6'(i)) begin
+        stage_word[i] <= stage_write_data;
       end
     end
   end

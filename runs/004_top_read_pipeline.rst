@@ -1,0 +1,50 @@
+Top placement after the spine-length RTL fixes
+==============================================
+
+Each of these placements used the same floorplan and the tile's clock-tree
+views (``runs/003_top_real_tile_views.rst``), at the slow corner with ideal
+clocks and before timing repair. Each RTL change came from the worst path of
+the run before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - WNS (ps)
+     - TNS (ns)
+     - Worst path
+   * - 2f8fd3e
+     - none (tile views from its clock tree)
+     - -297.1
+     - -24.7
+     - AXI request to the read data, a 40-way select along the spine
+   * - d89d430
+     - read select registered twice; core reset delay 11
+     - -185.1
+     - -1.4
+     - BIST background bit to 2,560 compare inputs and back to the centre
+   * - 26c554f
+     - compare registered beside each macro
+     - -77.1
+     - -7.2
+     - AXI request to the staging write enables along the spine
+
+The read-select change removed every read path from the list. The BIST
+change removed the compare paths; the larger TNS of that run comes from the
+staging writes, which the two runs before had hidden behind worse paths, and
+which now lead:
+
+.. code-block:: text
+
+   max -77.1 request_write$_SDFFE_PN0P_ -> staging[1269]$_DFFE_PP_
+   max -74.5 request_write$_SDFFE_PN0P_ -> staging[1279]$_DFFE_PP_
+
+A staging write now takes its word and data into registers at the centre of
+the spine and reaches the word one edge later, so the decode no longer shares
+the cycle with the wire. The placement after that change is in the next row
+of ``runs/runs.csv``.
+
+Placed instance counts for the three runs were 56,668, 57,988 and 58,291,
+with 13,085 taps in each. The SRAM figures rest on its typical-only view and
+are estimates.
