@@ -48,3 +48,20 @@ of ``runs/runs.csv``.
 Placed instance counts for the three runs were 56,668, 57,988 and 58,291,
 with 13,085 taps in each. The SRAM figures rest on its typical-only view and
 are estimates.
+
+After the staging-write change (commit a586be7) the placement gave:
+
+.. code-block:: text
+
+   3_place 485.04 s 1056608 kB
+   setup_wns_ps -70.9
+   setup_tns_ps -322.2
+   hold_wns_ps -6.9
+   max -70.9 bist_expect$_DFF_P_ -> g_imem[1].u_imem.g_macro[1].u_sram.bist_error$_DFF_P_
+
+Every staging-write path meets. What is left is the BIST background bit: one
+register at the spine's centre drives the 2,560 compare inputs of the ten
+macros, and six of the ten wrappers' compare registers miss by up to 70.9 ps.
+The next change gives each wrapper its own copy of the background register,
+loaded from the controller's element count, so the fan-out stays beside each
+macro. It was not made in this run.

@@ -5,3 +5,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instance
 003,alu_top,2f8fd3e (tile views from 4_cts),place,-297.1,-24688.7,-6.9,,,60631.2,56668,runs/003_top_real_tile_views.rst
 004a,alu_top,d89d430,place,-185.1,-1421.1,-6.9,,,60746.9,57988,runs/004_top_read_pipeline.rst
 004b,alu_top,26c554f,place,-77.1,-7235.4,-6.9,,,60749.7,58291,runs/004_top_read_pipeline.rst
+004c,alu_top,a586be7,place,-70.9,-322.2,-6.9,,,60716.6,56744,runs/004_top_read_pipeline.rst
