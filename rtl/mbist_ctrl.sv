@@ -116,10 +116,8 @@ module mbist_ctrl
     end
   end
 
-  // Expect ones in elements 2 and 4
-  always_ff @(posedge clk) begin
-    bist_expect <= ~element[0];
-  end
+  // Expect ones in elements 2 and 4; each wrapper registers the bit beside its macro
+  assign bist_expect = ~element[0];
 
   // Results, held until the next start
   always_ff @(posedge clk) begin

@@ -16,6 +16,7 @@ module sram_64x256 (
   output logic bist_error
 );
 
+  logic background;
   logic macro_chip_enable;
   logic macro_write_enable;
   logic [5:0] macro_address;
@@ -35,10 +36,16 @@ module sram_64x256 (
   );
 
   // Compare a BIST read against its background in the cycle after the read.
-  // The result is registered beside the macro, because the controller sits at
-  // the spine's centre, up to 200 um away.
+  // The background and the result are registered beside the macro, because
+  // the controller sits at the spine's centre, up to 200 um away. Each wrapper
+  // keeps its own background register, so synthesis must not merge them.
+  (* keep *)
   always_ff @(posedge clk) begin
-    bist_error <= bist_check & (|(read_data ^ {256{bist_expect}}));
+    background <= bist_expect;
+  end
+
+  always_ff @(posedge clk) begin
+    bist_error <= bist_check & (|(read_data ^ {256{background}}));
   end
 
 endmodule

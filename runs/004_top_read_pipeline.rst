@@ -65,3 +65,18 @@ macros, and six of the ten wrappers' compare registers miss by up to 70.9 ps.
 The next change gives each wrapper its own copy of the background register,
 loaded from the controller's element count, so the fan-out stays beside each
 macro. It was not made in this run.
+
+With a background register in each wrapper (commit of this record's last
+row) the BIST fan-out paths meet, and one endpoint is left:
+
+.. code-block:: text
+
+   3_place 589.26 s 1141032 kB
+   setup_wns_ps -69.1
+   setup_tns_ps -69.1
+   max -69.1 g_imem[1].u_imem.g_macro[0].u_sram.u_macro -> g_imem[1].u_imem.g_macro[0].u_sram.bist_error$_DFF_P_
+
+That is the SRAM's read data of one macro through the 256-bit compare into
+its own error register, with the SRAM's typical-only delay and 10% derate, so
+the figure is an estimate. It is a placement of one register, not a
+structure, and is left to timing repair after the clock tree.

@@ -6,3 +6,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instance
 004a,alu_top,d89d430,place,-185.1,-1421.1,-6.9,,,60746.9,57988,runs/004_top_read_pipeline.rst
 004b,alu_top,26c554f,place,-77.1,-7235.4,-6.9,,,60749.7,58291,runs/004_top_read_pipeline.rst
 004c,alu_top,a586be7,place,-70.9,-322.2,-6.9,,,60716.6,56744,runs/004_top_read_pipeline.rst
+004d,alu_top,(this commit),place,-69.1,-69.1,-6.9,,,60737.7,56815,runs/004_top_read_pipeline.rst

@@ -27,10 +27,10 @@ The design is not signed off. The table gives the state at the last landing;
 | Tile instances | 26,000 planned | 17,737 | runs/001, commit 2189220 |
 | Tile utilization at placement | 50% | 50.8% | runs/001, commit 2189220 |
 | Tile SLVT share | at most 25% | 8.4% | runs/001, commit 2189220 |
-| Top placed setup slack, slow corner | at least -42 ps | -70.9 ps before repair (TNS -0.32 ns), BIST background fan-out | runs/004, commit a586be7 |
+| Top placed setup slack, slow corner | at least -42 ps | -69.1 ps before repair, one endpoint (SRAM read into its BIST compare, an estimate) | runs/004, last row |
 | Top global-route overflow at placement | none | 0 (29.6% usage) | runs/002, commit ff6c900 |
 | Top die | whole even bump pitches | 500 x 300 um (10 x 6) | runs/002, commit ff6c900 |
-| Top SLVT share | at most 25% | 1.4% | runs/004, commit a586be7 |
+| Top SLVT share | at most 25% | 1.2% | runs/004, last row |
 | Static IR drop | 0.6% tile, 1.8% top | not run yet | |
 | Idle to peak standard-cell power | at most 15% | not run yet | |
 | Timing closed in every mode | all slack met | not run yet | |
