@@ -112,6 +112,11 @@ tile-cts: $(TILE)/4_cts.odb
 tile-route: $(TILE)/5_route.odb
 tile-final: $(TILE)/6_final.odb
 
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
+
 # Feed points of the tile's IR run where the top's M7 straps cross its M6
 # straps, written into the tile's sign-off configuration
 tile-power-sources: $(TILE)/6_final.odb

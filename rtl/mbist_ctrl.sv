@@ -39,8 +39,8 @@ module mbist_ctrl
   logic element_end;
   logic last_op;
   logic finish;
-  logic finish_late;
-  logic check_late;
+  logic [1:0] finish_late;
+  logic [1:0] check_late;
 
   // Pin registers
   always_ff @(posedge axi_clk) begin
@@ -100,19 +100,20 @@ module mbist_ctrl
   assign bist_write_data = element[0];
 
   // Compare each read in the cycle after it
-  // The wrappers register their compare results, so the results and the end
-  // of the test are taken one edge later, and only for compares of this test.
+  // The wrappers reduce their compares over two edges, so the results and the
+  // end of the test are taken two edges later, and only for compares of this
+  // test.
   always_ff @(posedge clk) begin
     if (core_reset || !active || start) begin
       bist_check <= 1'b0;
-      check_late <= 1'b0;
+      check_late <= '0;
       finish <= 1'b0;
-      finish_late <= 1'b0;
+      finish_late <= '0;
     end else begin
       bist_check <= read_op;
-      check_late <= bist_check;
+      check_late <= {check_late[0], bist_check};
       finish <= last_op;
-      finish_late <= finish;
+      finish_late <= {finish_late[0], finish};
     end
   end
 
@@ -125,8 +126,8 @@ module mbist_ctrl
       done <= 1'b0;
       fail_macro <= '0;
     end else begin
-      done <= done | finish_late;
-      fail_macro <= fail_macro | (bist_error & {2*IMEM_MACROS{check_late}});
+      done <= done | finish_late[1];
+      fail_macro <= fail_macro | (bist_error & {2*IMEM_MACROS{check_late[1]}});
     end
   end
 

@@ -17,6 +17,7 @@ module sram_64x256 (
 );
 
   logic background;
+  logic [15:0] mismatch;
   logic macro_chip_enable;
   logic macro_write_enable;
   logic [5:0] macro_address;
@@ -44,8 +45,16 @@ module sram_64x256 (
     background <= bist_expect;
   end
 
+  // Reduce the compare over two edges, sixteen bits a group first, because
+  // the whole word behind the macro's read missed the clock at placement
   always_ff @(posedge clk) begin
-    bist_error <= bist_check & (|(read_data ^ {256{background}}));
+    for (int group = 0; group < 16; group++) begin
+      mismatch[group] <= bist_check & (|(read_data[group*16 +: 16] ^ {16{background}}));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_error <= |mismatch;
   end
 
 endmodule

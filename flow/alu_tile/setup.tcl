@@ -51,6 +51,9 @@ set min_routing_layer M2
 set max_routing_layer M6
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
+# Buffer of every port that meets logic directly, set ahead of the tree
+set port_buffer BUFx2
+
 # Clock tree, from the first Vt, with port delays counted from the built tree
 set clock_vt [lindex $vt_flavours 0]
 set clock_root_buffer BUFx12

@@ -101,3 +101,27 @@ set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # Stage inputs beyond the common ones
 set stage_inputs [dict create floorplan [list flow/alu_top/ir_feeds.tcl]]
+
+# Buffer of every port that meets logic directly, set ahead of the tree
+set port_buffer BUFx2
+
+# Clock trees, from the first Vt. The tiles are sinks whose insertion delay
+# the tree builder reads from their views. The SRAMs are taken off the tree
+# and hung on the register tree after it.
+set clock_vt [lindex $vt_flavours 0]
+set clock_root_buffer BUFx12
+set clock_buffers {BUFx4 BUFx8 BUFx12}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_wire_layer M5
+
+# Timing repair at the slow and the fast corner
+set repair_corners {SS FF}
+set setup_margin [setting SETUP_MARGIN 10]
+set hold_margin [setting HOLD_MARGIN 10]
+set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set hold_buffer_percent 20
+
+# Routing: signals up to M7, fill of every Vt in every row
+set route_layer_adjustment 0.20
+set fill_cells {FILLERxp5 FILLER}

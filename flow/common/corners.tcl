@@ -14,6 +14,17 @@ proc read_corners {corners} {
   }
 }
 
+# Master names of the hold delay cells in every Vt flavour
+proc hold_masters {} {
+  set names {}
+  foreach base $::hold_cells {
+    foreach vt $::vt_flavours {
+      lappend names [cell_name $base $vt]
+    }
+  }
+  return $names
+}
+
 # Clock arrival of every register clock pin of one clock at one corner, as a
 # dict of pin name and seconds, midway between the early and the late arrival
 proc register_clock_arrivals {clock corner} {

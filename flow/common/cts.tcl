@@ -13,7 +13,7 @@ read_db $build_dir/3_place.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $flow_dont_use
-unset_dont_use [get_lib_cells [lmap base $hold_cells {string cat $base _ASAP7_75t_*}]]
+unset_dont_use [get_lib_cells [hold_masters]]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Build the block's tree and legalize its buffers
@@ -32,6 +32,38 @@ report_corner_slack $repair_corners $reports/4_slack_before_repair.txt
 # Repair setup, then hold, at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+
+# Buffer every port that still meets logic directly, so that the top drives
+# and loads one known cell. Most inputs already meet a hold delay cell, and
+# clock ports are left to the tree.
+set block_db [ord::get_db_block]
+set dbu [$block_db getDbUnitsPerMicron]
+set core_box [$block_db getCoreArea]
+set buffered 0
+foreach bterm [$block_db getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {$input == [$iterm isInputSignal] && ![regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$core_box yMin] / double($dbu)}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell [cell_name $port_buffer [lindex $vt_flavours 0]] \
+      -location [list $x $y] -buffer_name port_buffer_$buffered
+    incr buffered
+  }
+}
+puts "cts: buffered $buffered ports"
+
+# Legalize the repairs
 detailed_placement
 optimize_mirroring
 check_placement -verbose

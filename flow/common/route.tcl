@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $flow_dont_use
-unset_dont_use [get_lib_cells [lmap base $hold_cells {string cat $base _ASAP7_75t_*}]]
+unset_dont_use [get_lib_cells [hold_masters]]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
 
@@ -51,12 +51,20 @@ set violations [drt::detailed_route_num_drvs]
 if {![design_is_routed]} {
   error "route: some nets are not routed"
 }
+write_db $build_dir/5_2_detailed_route.odb
 
 # Check antennas by the technology's rules
 set antenna_violations [check_antennas -report_file $reports/5_antennas.txt]
 
-# Fill every row, then connect the fill's supplies
-filler_placement [lmap base $fill_cells {cell_name $base [lindex $vt_flavours 0]}]
+# Fill every row, then connect the fill's supplies. Each gap takes fill of
+# the Vt of the cells beside it, so every flavour's fill is offered.
+set fill_masters {}
+foreach vt $vt_flavours {
+  foreach base $fill_cells {
+    lappend fill_masters [cell_name $base $vt]
+  }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
