@@ -50,6 +50,7 @@ module cfg_regs
   logic cancel;
   logic pending;
   logic capture;
+  logic [STAGE_WORDS-1:0] capture_word;
   logic grant_any;
   logic [1:0] command_op;
   logic command_table;
@@ -169,9 +170,18 @@ module cfg_regs
     end
   end
 
-  // Capture a read-back at the edge after the read
+  // Capture a read-back at the edge after the read. Each staging word takes
+  // its own copy of the capture, because one register driving all 1,280 bits
+  // along the spine missed the clock by 82 ps at placement.
   always_ff @(posedge clk) begin
     capture <= grant_any & command_readback;
+  end
+
+  for (genvar i = 0; i < STAGE_WORDS; i++) begin : g_capture
+    (* keep *)
+    always_ff @(posedge clk) begin
+      capture_word[i] <= grant_any & command_readback;
+    end
   end
 
   // Staging register. A write is taken into the core at the centre of the
@@ -205,7 +215,7 @@ module cfg_regs
 
   always_ff @(posedge stage_clk) begin
     for (int i = 0; i < STAGE_WORDS; i++) begin
-      if (capture) begin
+      if (capture_word[i]) begin
         stage_word[i] <= capture_data[CONT_BITS*i +: CONT_BITS];
       end else if (stage_write_late && stage_write_word == 6'(i)) begin
         stage_word[i] <= stage_write_data;
