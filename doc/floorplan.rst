@@ -53,6 +53,14 @@ column, at most about 100 um away (about 150 ps), and are also given 450 ps
 outside. The first top placement measured 546 ps for the broadcast, so this
 split is still open (see ``runs/002_top_placement.rst``).
 
+The top also keeps every tile input from changing until 50 ps after the
+tile's mean clock arrival. Each input is driven by a register of the top,
+whose clock to output alone is 29 ps at the fast corner, and the spine's
+buffer tree adds more. Where the top's own paths are shorter, its hold repair
+adds the delay in the spine. Without this minimum the tile's hold repair put
+about 1,450 delay cells on its inputs, which filled the pin edge to 93% and
+stalled detailed routing. The top's flat timing checks the minimum.
+
 Top
 ---
 

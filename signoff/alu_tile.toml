@@ -39,7 +39,7 @@ reason = "flops are swapped for scan flops, stitched and the scan outputs gated 
 [[timing.port]]
 name = ["in_*", "clk_en", "scan_en", "scan_in*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.450]
+input_ns = [0.050, 0.450]
 
 [[timing.port]]
 name = ["out_result*", "scan_out*"]
@@ -49,7 +49,7 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 0.830]
+input_ns = [0.050, 0.830]
 output_ns = [0.0, 0.830]
 
 [[timing.port]]

@@ -3,82 +3,75 @@
 # Estimate clock wires on the layer of the tree's trunks
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Take the SRAMs' clock pins off the net. The tree builder would put them on
-# its macro tree with the tiles, whose insertion delay it balances, and clock
-# them well before the registers that they feed.
-set block_db [ord::get_db_block]
-set sram_clock_pins {}
-foreach inst [$block_db getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clock_pins $iterm [[$iterm getNet] getName]
-    $iterm disconnect
-  }
-}
-puts "clock: took [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins off the tree"
+# Let the tree builder take the SRAMs as register sinks. As blocks they would
+# go on its macro tree with the tiles, whose insertion delay it balances, and
+# be clocked up to 150 ps before the registers beside them. Their masters
+# are blocks again once the tree is built.
+set sram [[ord::get_db] findMaster $sram_master]
+$sram setType CORE
 
-# Build both trees from their ports
+# Build both trees from their ports, with the levels below the clock gates
+# kept alike
 clock_tree_synthesis \
   -root_buf [cell_name $clock_root_buffer $clock_vt] \
   -buf_list [lmap base $clock_buffers {cell_name $base $clock_vt}] \
   -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -balance_levels \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets
 
-# Leaf nets of one clock net's tree: nets behind clock buffers, never behind
-# a clock gate, that drive registers
-proc register_leaf_nets {root} {
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^(SDFH|DFF)} [$master getName]]} {
-        incr registers
-      } elseif {[regexp {^BUF} [$master getName]] && [$master getType] eq "CORE"} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
+$sram setType BLOCK
+
+# Delay the AXI clock's tree to the core clock's insertion delay. The two
+# clocks come from one divider at the chip's clock root and are timed as
+# related, so their registers must be clocked together. Buffers go in one
+# chain behind the pin until the mean arrivals at the slow corner meet.
+set block_db [ord::get_db_block]
+set dbu [$block_db getDbUnitsPerMicron]
+set axi_delay_buffer BUFx4
+set axi_balance_ps 10.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc mean_clock_arrival_ps {clock} {
+  set values [dict values [register_clock_arrivals $clock SS]]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
+}
+set core_mean [mean_clock_arrival_ps clk]
+set axi_mean [mean_clock_arrival_ps axi_clk]
+set delay_buffer [cell_name $axi_delay_buffer $clock_vt]
+proc add_axi_delay {count} {
+  set root [[$::block_db findBTerm axi_clk] getNet]
+  set box [[$::block_db findBTerm axi_clk] getBBox]
+  insert_buffer -net [get_nets [$root getName]] -buffer_cell $::delay_buffer \
+    -location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu) + 3.0 + $count * 0.27}]] \
+    -buffer_name axi_clk_delay_$count
+  estimate_parasitics -placement
 }
 
-# Hang each SRAM on the nearest leaf of the register tree of its clock
-foreach {iterm net_name} $sram_clock_pins {
-  set leaves [register_leaf_nets [$block_db findNet $net_name]]
-  if {![llength $leaves]} {
-    error "clock: no register leaf on the tree of $net_name"
-  }
-  set pin_box [$iterm getBBox]
-  set best ""
-  set best_distance inf
-  foreach leaf $leaves {
-    set output [$leaf getFirstOutput]
-    if {$output eq "NULL"} {
-      continue
-    }
-    set location [[$output getInst] getLocation]
-    set distance [expr {abs([lindex $location 0] - [$pin_box xMin]) + abs([lindex $location 1] - [$pin_box yMin])}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts "clock: [[$iterm getInst] getName] on [$best getName], [expr {$best_distance / double([$block_db getDbUnitsPerMicron])}] um from its driver"
+# Take the second buffer's delay as the step, because the first also
+# unloads the pin's driver. Place three quarters of the chain at once, then
+# add one buffer at a time.
+set count 0
+add_axi_delay $count
+incr count
+set first_mean [mean_clock_arrival_ps axi_clk]
+add_axi_delay $count
+incr count
+set axi_mean [mean_clock_arrival_ps axi_clk]
+set step [expr {max($axi_mean - $first_mean, 1.0)}]
+set bulk [expr {int(0.75 * ($core_mean - $axi_mean) / $step)}]
+for {set i 0} {$i < $bulk} {incr i} {
+  add_axi_delay $count
+  incr count
+}
+set axi_mean [mean_clock_arrival_ps axi_clk]
+while {$core_mean - $axi_mean > $axi_balance_ps && $count < 80} {
+  add_axi_delay $count
+  incr count
+  set axi_mean [mean_clock_arrival_ps axi_clk]
+}
+puts [format "clock: %d buffers ahead of the axi_clk tree, mean arrival %.1f ps against clk's %.1f ps at SS" $count $axi_mean $core_mean]
+if {$core_mean - $axi_mean > $axi_balance_ps} {
+  error "clock: the axi_clk tree could not be delayed to clk's insertion delay"
 }

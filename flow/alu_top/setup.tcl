@@ -106,13 +106,11 @@ set stage_inputs [dict create floorplan [list flow/alu_top/ir_feeds.tcl]]
 set port_buffer BUFx2
 
 # Clock trees, from the first Vt. The tiles are sinks whose insertion delay
-# the tree builder reads from their views. The SRAMs are taken off the tree
-# and hung on the register tree after it.
+# the tree builder reads from their views. The SRAMs are
+# taken as register sinks.
 set clock_vt [lindex $vt_flavours 0]
 set clock_root_buffer BUFx12
 set clock_buffers {BUFx4 BUFx8 BUFx12}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
 set clock_wire_layer M5
 
 # Timing repair at the slow and the fast corner

@@ -17,7 +17,13 @@ source $platform_dir/setRC.tcl
 set_dont_use $flow_dont_use
 unset_dont_use [get_lib_cells [hold_masters]]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
+if {[llength $route_layer_adjustment] == 1} {
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
+} else {
+  foreach {layer adjustment} $route_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 # Route globally. Without -allow_congestion any overflow stops the stage.
 pin_access

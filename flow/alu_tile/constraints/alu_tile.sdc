@@ -53,6 +53,15 @@ set outside [at_mean_arrival clk]
 # most about 100 um away: 80 ps of wire, 20 ps of setup and 40 ps of skew, so
 # about 150 ps. The outputs are also given 450 ps outside, because the inside
 # path from the last register to the pin crosses at most the tile's height.
+# Every input is driven by a register of the top, whose clock to output alone
+# is 29 ps at the fast corner with early derate, and reaches the tile through
+# the spine's buffer tree. The top keeps every input from changing until
+# 50 ps after the mean arrival, and its hold repair adds the delay where its
+# own paths are shorter. With no minimum the tile's hold repair put about
+# 1,450 delay cells on its inputs, which packed the pin edge to 93% and
+# stalled detailed routing. At 40 ps the leaves' spread at the fast corner
+# and the repair's 10 ps margin still asked for 1,300.
+set input_hold 50
 set spine_inputs [get_ports {in_cont* in_adata* in_instr*}]
 set column_inputs [get_ports {clk_en scan_en scan_in*}]
 set column_outputs [get_ports {out_result* scan_out*}]
@@ -66,9 +75,9 @@ if {$mode eq "shift"} {
 
 # Inputs from the spine and from the top's enable and scan logic
 set_input_delay {*}$outside -max $input_budget $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min $input_hold $spine_inputs
 set_input_delay {*}$outside -max $input_budget $column_inputs
-set_input_delay {*}$outside -min 0 $column_inputs
+set_input_delay {*}$outside -min $input_hold $column_inputs
 
 # Results to the collect registers
 set_output_delay {*}$outside -max $output_budget $column_outputs

@@ -133,10 +133,11 @@ if {$timing_mode eq "shift"} {
   set_input_delay {*}$axi_clock -max 830 [get_ports axi_rst_n]
   set_input_delay {*}$axi_clock -min 0 [get_ports axi_rst_n]
 } else {
-  set_input_delay {*}$core_clock 0 [get_ports rst_n]
-  set_input_delay {*}$axi_clock 0 [get_ports axi_rst_n]
   # The reset pins are asynchronous and meet two-flop synchronizers (in capture, their bypass), so the
-  # wire to them keeps a bound of one clk period in place of a pin budget.
+  # wire to them keeps a bound of one clk period in place of a pin budget. The bound counts from the
+  # pin itself, so these delays take no reference pin, whose clock arrival would count in the bound.
+  set_input_delay -clock clk 0 [get_ports rst_n]
+  set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
   set_max_delay 833.3 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
   # An asynchronous pin has no hold relation to either clock
   set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
