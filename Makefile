@@ -96,7 +96,10 @@ build/%/stamps/cts: build/%/3_place.odb FORCE
 build/%/stamps/route: build/%/4_cts.odb FORCE
 	@BLOCK=$* tclsh flow/common/stamp.tcl route $@
 
-build/%/stamps/finish: build/%/5_route.odb FORCE
+build/%/stamps/eco: build/%/5_route.odb FORCE
+	@BLOCK=$* tclsh flow/common/stamp.tcl eco $@
+
+build/%/stamps/finish: build/%/5_eco.odb FORCE
 	@BLOCK=$* tclsh flow/common/stamp.tcl finish $@
 
 build/%/4_cts.odb: build/%/stamps/cts
@@ -104,6 +107,9 @@ build/%/4_cts.odb: build/%/stamps/cts
 
 build/%/5_route.odb: build/%/stamps/route
 	$(call stage,$*,5_route,$(OPENROAD) flow/common/route.tcl)
+
+build/%/5_eco.odb: build/%/stamps/eco
+	$(call stage,$*,5_eco,$(OPENROAD) flow/common/eco.tcl)
 
 build/%/6_final.odb: build/%/stamps/finish
 	$(call stage,$*,6_final,$(OPENROAD) flow/common/finish.tcl)
@@ -122,3 +128,14 @@ top-final: $(TOP)/6_final.odb
 tile-power-sources: $(TILE)/6_final.odb
 	openroad -python -no_splash -exit -threads $(NUM_THREADS) scripts/tile_power_sources.py \
 		$(TILE)/6_final.odb $(TOP)/tile_m7_offsets.txt signoff/alu_tile.toml
+
+# Every level from a clean checkout to GDS, the tile's views from its final
+# database, then the sign-off command and the project's own checks. The
+# sign-off runs go on after a failure, and the target fails at the end if any
+# step failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-final
+	$(MAKE) tile-views TILE_VIEWS_SOURCE=6_final
+	$(MAKE) top-final
+	bash scripts/run_signoff.sh

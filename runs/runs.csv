@@ -7,3 +7,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instance
 004b,alu_top,26c554f,place,-77.1,-7235.4,-6.9,,,60749.7,58291,runs/004_top_read_pipeline.rst
 004c,alu_top,a586be7,place,-70.9,-322.2,-6.9,,,60716.6,56744,runs/004_top_read_pipeline.rst
 004d,alu_top,(this commit),place,-69.1,-69.1,-6.9,,,60737.7,56815,runs/004_top_read_pipeline.rst
+005a,alu_top,16ffb8d,place,-81.5,-229.1,-6.9,,,,57016,runs/005_top_placement_closed.rst
+005b,alu_top,04f0769,place,12.9,0.0,-6.9,,,,57798,runs/005_top_placement_closed.rst

@@ -18,11 +18,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and scan-output gates are added by the flow after placement"
 
-# Netlist and layout of the flow; the layout is the placed database until the
-# top is routed
+# Netlist, final database and GDS of the flow
 [files]
 synth = "build/alu_top/1_synth.v"
-odb = "build/alu_top/3_place.odb"
+odb = "build/alu_top/6_final.odb"
+gds = "build/alu_top/6_final.gds"
 
 # Modes, each read from the one constraint file
 [[mode]]
@@ -61,3 +61,492 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift", "capture"]
 reason = "the tester drives the reset pins in step with the clocks while scan_mode bypasses the synchronizers"
+
+# Peak workload of the bench, and the package bumps' feed points on the M9
+# straps under their pads, written by flow/alu_top/ir_feeds.tcl
+[power]
+workload = "test=workload"
+sources.VDD = [
+  ["M9", 27.000, 19.000],
+  ["M9", 27.000, 23.000],
+  ["M9", 27.000, 27.000],
+  ["M9", 27.000, 31.000],
+  ["M9", 19.000, 19.000],
+  ["M9", 19.000, 23.000],
+  ["M9", 19.000, 27.000],
+  ["M9", 19.000, 31.000],
+  ["M9", 27.000, 119.000],
+  ["M9", 27.000, 123.000],
+  ["M9", 27.000, 127.000],
+  ["M9", 27.000, 131.000],
+  ["M9", 19.000, 119.000],
+  ["M9", 19.000, 123.000],
+  ["M9", 19.000, 127.000],
+  ["M9", 19.000, 131.000],
+  ["M9", 27.000, 219.000],
+  ["M9", 27.000, 223.000],
+  ["M9", 27.000, 227.000],
+  ["M9", 27.000, 231.000],
+  ["M9", 19.000, 219.000],
+  ["M9", 19.000, 223.000],
+  ["M9", 19.000, 227.000],
+  ["M9", 19.000, 231.000],
+  ["M9", 77.000, 69.000],
+  ["M9", 77.000, 73.000],
+  ["M9", 77.000, 77.000],
+  ["M9", 77.000, 81.000],
+  ["M9", 69.000, 69.000],
+  ["M9", 69.000, 73.000],
+  ["M9", 69.000, 77.000],
+  ["M9", 69.000, 81.000],
+  ["M9", 77.000, 169.000],
+  ["M9", 77.000, 173.000],
+  ["M9", 77.000, 177.000],
+  ["M9", 77.000, 181.000],
+  ["M9", 69.000, 169.000],
+  ["M9", 69.000, 173.000],
+  ["M9", 69.000, 177.000],
+  ["M9", 69.000, 181.000],
+  ["M9", 77.000, 269.000],
+  ["M9", 77.000, 273.000],
+  ["M9", 77.000, 277.000],
+  ["M9", 77.000, 281.000],
+  ["M9", 69.000, 269.000],
+  ["M9", 69.000, 273.000],
+  ["M9", 69.000, 277.000],
+  ["M9", 69.000, 281.000],
+  ["M9", 127.000, 19.000],
+  ["M9", 127.000, 23.000],
+  ["M9", 127.000, 27.000],
+  ["M9", 127.000, 31.000],
+  ["M9", 119.000, 19.000],
+  ["M9", 119.000, 23.000],
+  ["M9", 119.000, 27.000],
+  ["M9", 119.000, 31.000],
+  ["M9", 127.000, 119.000],
+  ["M9", 127.000, 123.000],
+  ["M9", 127.000, 127.000],
+  ["M9", 127.000, 131.000],
+  ["M9", 119.000, 119.000],
+  ["M9", 119.000, 123.000],
+  ["M9", 119.000, 127.000],
+  ["M9", 119.000, 131.000],
+  ["M9", 127.000, 219.000],
+  ["M9", 127.000, 223.000],
+  ["M9", 127.000, 227.000],
+  ["M9", 127.000, 231.000],
+  ["M9", 119.000, 219.000],
+  ["M9", 119.000, 223.000],
+  ["M9", 119.000, 227.000],
+  ["M9", 119.000, 231.000],
+  ["M9", 177.000, 69.000],
+  ["M9", 177.000, 73.000],
+  ["M9", 177.000, 77.000],
+  ["M9", 177.000, 81.000],
+  ["M9", 169.000, 69.000],
+  ["M9", 169.000, 73.000],
+  ["M9", 169.000, 77.000],
+  ["M9", 169.000, 81.000],
+  ["M9", 177.000, 169.000],
+  ["M9", 177.000, 173.000],
+  ["M9", 177.000, 177.000],
+  ["M9", 177.000, 181.000],
+  ["M9", 169.000, 169.000],
+  ["M9", 169.000, 173.000],
+  ["M9", 169.000, 177.000],
+  ["M9", 169.000, 181.000],
+  ["M9", 177.000, 269.000],
+  ["M9", 177.000, 273.000],
+  ["M9", 177.000, 277.000],
+  ["M9", 177.000, 281.000],
+  ["M9", 169.000, 269.000],
+  ["M9", 169.000, 273.000],
+  ["M9", 169.000, 277.000],
+  ["M9", 169.000, 281.000],
+  ["M9", 227.000, 19.000],
+  ["M9", 227.000, 23.000],
+  ["M9", 227.000, 27.000],
+  ["M9", 227.000, 31.000],
+  ["M9", 219.000, 19.000],
+  ["M9", 219.000, 23.000],
+  ["M9", 219.000, 27.000],
+  ["M9", 219.000, 31.000],
+  ["M9", 227.000, 119.000],
+  ["M9", 227.000, 123.000],
+  ["M9", 227.000, 127.000],
+  ["M9", 227.000, 131.000],
+  ["M9", 219.000, 119.000],
+  ["M9", 219.000, 123.000],
+  ["M9", 219.000, 127.000],
+  ["M9", 219.000, 131.000],
+  ["M9", 227.000, 219.000],
+  ["M9", 227.000, 223.000],
+  ["M9", 227.000, 227.000],
+  ["M9", 227.000, 231.000],
+  ["M9", 219.000, 219.000],
+  ["M9", 219.000, 223.000],
+  ["M9", 219.000, 227.000],
+  ["M9", 219.000, 231.000],
+  ["M9", 277.000, 69.000],
+  ["M9", 277.000, 73.000],
+  ["M9", 277.000, 77.000],
+  ["M9", 277.000, 81.000],
+  ["M9", 269.000, 69.000],
+  ["M9", 269.000, 73.000],
+  ["M9", 269.000, 77.000],
+  ["M9", 269.000, 81.000],
+  ["M9", 277.000, 169.000],
+  ["M9", 277.000, 173.000],
+  ["M9", 277.000, 177.000],
+  ["M9", 277.000, 181.000],
+  ["M9", 269.000, 169.000],
+  ["M9", 269.000, 173.000],
+  ["M9", 269.000, 177.000],
+  ["M9", 269.000, 181.000],
+  ["M9", 277.000, 269.000],
+  ["M9", 277.000, 273.000],
+  ["M9", 277.000, 277.000],
+  ["M9", 277.000, 281.000],
+  ["M9", 269.000, 269.000],
+  ["M9", 269.000, 273.000],
+  ["M9", 269.000, 277.000],
+  ["M9", 269.000, 281.000],
+  ["M9", 327.000, 19.000],
+  ["M9", 327.000, 23.000],
+  ["M9", 327.000, 27.000],
+  ["M9", 327.000, 31.000],
+  ["M9", 319.000, 19.000],
+  ["M9", 319.000, 23.000],
+  ["M9", 319.000, 27.000],
+  ["M9", 319.000, 31.000],
+  ["M9", 327.000, 119.000],
+  ["M9", 327.000, 123.000],
+  ["M9", 327.000, 127.000],
+  ["M9", 327.000, 131.000],
+  ["M9", 319.000, 119.000],
+  ["M9", 319.000, 123.000],
+  ["M9", 319.000, 127.000],
+  ["M9", 319.000, 131.000],
+  ["M9", 327.000, 219.000],
+  ["M9", 327.000, 223.000],
+  ["M9", 327.000, 227.000],
+  ["M9", 327.000, 231.000],
+  ["M9", 319.000, 219.000],
+  ["M9", 319.000, 223.000],
+  ["M9", 319.000, 227.000],
+  ["M9", 319.000, 231.000],
+  ["M9", 377.000, 69.000],
+  ["M9", 377.000, 73.000],
+  ["M9", 377.000, 77.000],
+  ["M9", 377.000, 81.000],
+  ["M9", 369.000, 69.000],
+  ["M9", 369.000, 73.000],
+  ["M9", 369.000, 77.000],
+  ["M9", 369.000, 81.000],
+  ["M9", 377.000, 169.000],
+  ["M9", 377.000, 173.000],
+  ["M9", 377.000, 177.000],
+  ["M9", 377.000, 181.000],
+  ["M9", 369.000, 169.000],
+  ["M9", 369.000, 173.000],
+  ["M9", 369.000, 177.000],
+  ["M9", 369.000, 181.000],
+  ["M9", 377.000, 269.000],
+  ["M9", 377.000, 273.000],
+  ["M9", 377.000, 277.000],
+  ["M9", 377.000, 281.000],
+  ["M9", 369.000, 269.000],
+  ["M9", 369.000, 273.000],
+  ["M9", 369.000, 277.000],
+  ["M9", 369.000, 281.000],
+  ["M9", 427.000, 19.000],
+  ["M9", 427.000, 23.000],
+  ["M9", 427.000, 27.000],
+  ["M9", 427.000, 31.000],
+  ["M9", 419.000, 19.000],
+  ["M9", 419.000, 23.000],
+  ["M9", 419.000, 27.000],
+  ["M9", 419.000, 31.000],
+  ["M9", 427.000, 119.000],
+  ["M9", 427.000, 123.000],
+  ["M9", 427.000, 127.000],
+  ["M9", 427.000, 131.000],
+  ["M9", 419.000, 119.000],
+  ["M9", 419.000, 123.000],
+  ["M9", 419.000, 127.000],
+  ["M9", 419.000, 131.000],
+  ["M9", 427.000, 219.000],
+  ["M9", 427.000, 223.000],
+  ["M9", 427.000, 227.000],
+  ["M9", 427.000, 231.000],
+  ["M9", 419.000, 219.000],
+  ["M9", 419.000, 223.000],
+  ["M9", 419.000, 227.000],
+  ["M9", 419.000, 231.000],
+  ["M9", 477.000, 69.000],
+  ["M9", 477.000, 73.000],
+  ["M9", 477.000, 77.000],
+  ["M9", 477.000, 81.000],
+  ["M9", 469.000, 69.000],
+  ["M9", 469.000, 73.000],
+  ["M9", 469.000, 77.000],
+  ["M9", 469.000, 81.000],
+  ["M9", 477.000, 169.000],
+  ["M9", 477.000, 173.000],
+  ["M9", 477.000, 177.000],
+  ["M9", 477.000, 181.000],
+  ["M9", 469.000, 169.000],
+  ["M9", 469.000, 173.000],
+  ["M9", 469.000, 177.000],
+  ["M9", 469.000, 181.000],
+  ["M9", 477.000, 269.000],
+  ["M9", 477.000, 273.000],
+  ["M9", 477.000, 277.000],
+  ["M9", 477.000, 281.000],
+  ["M9", 469.000, 269.000],
+  ["M9", 469.000, 273.000],
+  ["M9", 469.000, 277.000],
+  ["M9", 469.000, 281.000],
+]
+sources.VSS = [
+  ["M9", 31.000, 69.000],
+  ["M9", 31.000, 73.000],
+  ["M9", 31.000, 77.000],
+  ["M9", 31.000, 81.000],
+  ["M9", 23.000, 69.000],
+  ["M9", 23.000, 73.000],
+  ["M9", 23.000, 77.000],
+  ["M9", 23.000, 81.000],
+  ["M9", 31.000, 169.000],
+  ["M9", 31.000, 173.000],
+  ["M9", 31.000, 177.000],
+  ["M9", 31.000, 181.000],
+  ["M9", 23.000, 169.000],
+  ["M9", 23.000, 173.000],
+  ["M9", 23.000, 177.000],
+  ["M9", 23.000, 181.000],
+  ["M9", 31.000, 269.000],
+  ["M9", 31.000, 273.000],
+  ["M9", 31.000, 277.000],
+  ["M9", 31.000, 281.000],
+  ["M9", 23.000, 269.000],
+  ["M9", 23.000, 273.000],
+  ["M9", 23.000, 277.000],
+  ["M9", 23.000, 281.000],
+  ["M9", 81.000, 19.000],
+  ["M9", 81.000, 23.000],
+  ["M9", 81.000, 27.000],
+  ["M9", 81.000, 31.000],
+  ["M9", 73.000, 19.000],
+  ["M9", 73.000, 23.000],
+  ["M9", 73.000, 27.000],
+  ["M9", 73.000, 31.000],
+  ["M9", 81.000, 119.000],
+  ["M9", 81.000, 123.000],
+  ["M9", 81.000, 127.000],
+  ["M9", 81.000, 131.000],
+  ["M9", 73.000, 119.000],
+  ["M9", 73.000, 123.000],
+  ["M9", 73.000, 127.000],
+  ["M9", 73.000, 131.000],
+  ["M9", 81.000, 219.000],
+  ["M9", 81.000, 223.000],
+  ["M9", 81.000, 227.000],
+  ["M9", 81.000, 231.000],
+  ["M9", 73.000, 219.000],
+  ["M9", 73.000, 223.000],
+  ["M9", 73.000, 227.000],
+  ["M9", 73.000, 231.000],
+  ["M9", 131.000, 69.000],
+  ["M9", 131.000, 73.000],
+  ["M9", 131.000, 77.000],
+  ["M9", 131.000, 81.000],
+  ["M9", 123.000, 69.000],
+  ["M9", 123.000, 73.000],
+  ["M9", 123.000, 77.000],
+  ["M9", 123.000, 81.000],
+  ["M9", 131.000, 169.000],
+  ["M9", 131.000, 173.000],
+  ["M9", 131.000, 177.000],
+  ["M9", 131.000, 181.000],
+  ["M9", 123.000, 169.000],
+  ["M9", 123.000, 173.000],
+  ["M9", 123.000, 177.000],
+  ["M9", 123.000, 181.000],
+  ["M9", 131.000, 269.000],
+  ["M9", 131.000, 273.000],
+  ["M9", 131.000, 277.000],
+  ["M9", 131.000, 281.000],
+  ["M9", 123.000, 269.000],
+  ["M9", 123.000, 273.000],
+  ["M9", 123.000, 277.000],
+  ["M9", 123.000, 281.000],
+  ["M9", 181.000, 19.000],
+  ["M9", 181.000, 23.000],
+  ["M9", 181.000, 27.000],
+  ["M9", 181.000, 31.000],
+  ["M9", 173.000, 19.000],
+  ["M9", 173.000, 23.000],
+  ["M9", 173.000, 27.000],
+  ["M9", 173.000, 31.000],
+  ["M9", 181.000, 119.000],
+  ["M9", 181.000, 123.000],
+  ["M9", 181.000, 127.000],
+  ["M9", 181.000, 131.000],
+  ["M9", 173.000, 119.000],
+  ["M9", 173.000, 123.000],
+  ["M9", 173.000, 127.000],
+  ["M9", 173.000, 131.000],
+  ["M9", 181.000, 219.000],
+  ["M9", 181.000, 223.000],
+  ["M9", 181.000, 227.000],
+  ["M9", 181.000, 231.000],
+  ["M9", 173.000, 219.000],
+  ["M9", 173.000, 223.000],
+  ["M9", 173.000, 227.000],
+  ["M9", 173.000, 231.000],
+  ["M9", 231.000, 69.000],
+  ["M9", 231.000, 73.000],
+  ["M9", 231.000, 77.000],
+  ["M9", 231.000, 81.000],
+  ["M9", 223.000, 69.000],
+  ["M9", 223.000, 73.000],
+  ["M9", 223.000, 77.000],
+  ["M9", 223.000, 81.000],
+  ["M9", 231.000, 169.000],
+  ["M9", 231.000, 173.000],
+  ["M9", 231.000, 177.000],
+  ["M9", 231.000, 181.000],
+  ["M9", 223.000, 169.000],
+  ["M9", 223.000, 173.000],
+  ["M9", 223.000, 177.000],
+  ["M9", 223.000, 181.000],
+  ["M9", 231.000, 269.000],
+  ["M9", 231.000, 273.000],
+  ["M9", 231.000, 277.000],
+  ["M9", 231.000, 281.000],
+  ["M9", 223.000, 269.000],
+  ["M9", 223.000, 273.000],
+  ["M9", 223.000, 277.000],
+  ["M9", 223.000, 281.000],
+  ["M9", 281.000, 19.000],
+  ["M9", 281.000, 23.000],
+  ["M9", 281.000, 27.000],
+  ["M9", 281.000, 31.000],
+  ["M9", 273.000, 19.000],
+  ["M9", 273.000, 23.000],
+  ["M9", 273.000, 27.000],
+  ["M9", 273.000, 31.000],
+  ["M9", 281.000, 119.000],
+  ["M9", 281.000, 123.000],
+  ["M9", 281.000, 127.000],
+  ["M9", 281.000, 131.000],
+  ["M9", 273.000, 119.000],
+  ["M9", 273.000, 123.000],
+  ["M9", 273.000, 127.000],
+  ["M9", 273.000, 131.000],
+  ["M9", 281.000, 219.000],
+  ["M9", 281.000, 223.000],
+  ["M9", 281.000, 227.000],
+  ["M9", 281.000, 231.000],
+  ["M9", 273.000, 219.000],
+  ["M9", 273.000, 223.000],
+  ["M9", 273.000, 227.000],
+  ["M9", 273.000, 231.000],
+  ["M9", 331.000, 69.000],
+  ["M9", 331.000, 73.000],
+  ["M9", 331.000, 77.000],
+  ["M9", 331.000, 81.000],
+  ["M9", 323.000, 69.000],
+  ["M9", 323.000, 73.000],
+  ["M9", 323.000, 77.000],
+  ["M9", 323.000, 81.000],
+  ["M9", 331.000, 169.000],
+  ["M9", 331.000, 173.000],
+  ["M9", 331.000, 177.000],
+  ["M9", 331.000, 181.000],
+  ["M9", 323.000, 169.000],
+  ["M9", 323.000, 173.000],
+  ["M9", 323.000, 177.000],
+  ["M9", 323.000, 181.000],
+  ["M9", 331.000, 269.000],
+  ["M9", 331.000, 273.000],
+  ["M9", 331.000, 277.000],
+  ["M9", 331.000, 281.000],
+  ["M9", 323.000, 269.000],
+  ["M9", 323.000, 273.000],
+  ["M9", 323.000, 277.000],
+  ["M9", 323.000, 281.000],
+  ["M9", 381.000, 19.000],
+  ["M9", 381.000, 23.000],
+  ["M9", 381.000, 27.000],
+  ["M9", 381.000, 31.000],
+  ["M9", 373.000, 19.000],
+  ["M9", 373.000, 23.000],
+  ["M9", 373.000, 27.000],
+  ["M9", 373.000, 31.000],
+  ["M9", 381.000, 119.000],
+  ["M9", 381.000, 123.000],
+  ["M9", 381.000, 127.000],
+  ["M9", 381.000, 131.000],
+  ["M9", 373.000, 119.000],
+  ["M9", 373.000, 123.000],
+  ["M9", 373.000, 127.000],
+  ["M9", 373.000, 131.000],
+  ["M9", 381.000, 219.000],
+  ["M9", 381.000, 223.000],
+  ["M9", 381.000, 227.000],
+  ["M9", 381.000, 231.000],
+  ["M9", 373.000, 219.000],
+  ["M9", 373.000, 223.000],
+  ["M9", 373.000, 227.000],
+  ["M9", 373.000, 231.000],
+  ["M9", 431.000, 69.000],
+  ["M9", 431.000, 73.000],
+  ["M9", 431.000, 77.000],
+  ["M9", 431.000, 81.000],
+  ["M9", 423.000, 69.000],
+  ["M9", 423.000, 73.000],
+  ["M9", 423.000, 77.000],
+  ["M9", 423.000, 81.000],
+  ["M9", 431.000, 169.000],
+  ["M9", 431.000, 173.000],
+  ["M9", 431.000, 177.000],
+  ["M9", 431.000, 181.000],
+  ["M9", 423.000, 169.000],
+  ["M9", 423.000, 173.000],
+  ["M9", 423.000, 177.000],
+  ["M9", 423.000, 181.000],
+  ["M9", 431.000, 269.000],
+  ["M9", 431.000, 273.000],
+  ["M9", 431.000, 277.000],
+  ["M9", 431.000, 281.000],
+  ["M9", 423.000, 269.000],
+  ["M9", 423.000, 273.000],
+  ["M9", 423.000, 277.000],
+  ["M9", 423.000, 281.000],
+  ["M9", 481.000, 19.000],
+  ["M9", 481.000, 23.000],
+  ["M9", 481.000, 27.000],
+  ["M9", 481.000, 31.000],
+  ["M9", 473.000, 19.000],
+  ["M9", 473.000, 23.000],
+  ["M9", 473.000, 27.000],
+  ["M9", 473.000, 31.000],
+  ["M9", 481.000, 119.000],
+  ["M9", 481.000, 123.000],
+  ["M9", 481.000, 127.000],
+  ["M9", 481.000, 131.000],
+  ["M9", 473.000, 119.000],
+  ["M9", 473.000, 123.000],
+  ["M9", 473.000, 127.000],
+  ["M9", 473.000, 131.000],
+  ["M9", 481.000, 219.000],
+  ["M9", 481.000, 223.000],
+  ["M9", 481.000, 227.000],
+  ["M9", 481.000, 231.000],
+  ["M9", 473.000, 219.000],
+  ["M9", 473.000, 223.000],
+  ["M9", 473.000, 227.000],
+  ["M9", 473.000, 231.000],
+]

@@ -23,6 +23,28 @@ clock_tree_synthesis \
 
 $sram setType BLOCK
 
+# Move each SRAM one level up its branch, to the net that drives its leaf
+# buffer, so that it is clocked about one buffer ahead of the registers that
+# feed it. The macro's inputs need about 50 ps of hold at every corner, which
+# would otherwise take several delay cells on each of its 270 inputs, and its
+# read data gains the same time.
+set block_db [ord::get_db_block]
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  set leaf [$clock_pin getNet]
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    error "clock: [$inst getName] is not on a buffered leaf"
+  }
+  set branch [[[$driver getInst] findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $branch
+  puts "clock: [$inst getName] moved from [$leaf getName] to [$branch getName]"
+}
+
 # Delay the AXI clock's tree to the core clock's insertion delay. The two
 # clocks come from one divider at the chip's clock root and are timed as
 # related, so their registers must be clocked together. Buffers go in one

@@ -120,6 +120,15 @@ set hold_margin [setting HOLD_MARGIN 10]
 set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set hold_buffer_percent 20
 
-# Routing: signals up to M7, fill of every Vt in every row
-set route_layer_adjustment 0.20
+# Routing: signals up to M7, fill of every Vt in every row. Global routing
+# keeps half of M2 and less of each higher layer for the detailed router. On
+# the tile this took a third of the detailed router's first-pass violations
+# (19,269 against 27,338).
+set route_layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set fill_cells {FILLERxp5 FILLER}
+
+# GDS: the tile's own layout, and the SRAM as a black box, since the
+# platform ships no layout for it
+set macro_gds [list build/alu_tile/6_final.gds]
+set macro_without_gds [list $sram_master]
+dict set stage_inputs finish $macro_gds

@@ -8,7 +8,7 @@ set reports $build_dir/reports
 file mkdir $reports
 
 read_corners $repair_corners
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
@@ -42,11 +42,13 @@ set gds_files [lmap vt $vt_flavours {string cat $platform_dir/gds/asap7sc7p5t_28
 if {[info exists macro_gds]} {
   lappend gds_files {*}$macro_gds
 }
+set empty_cells [expr {[info exists macro_without_gds] ? $macro_without_gds : {}}]
 exec klayout -b -r flow/common/stream_gds.py \
   -rd top=$top_module \
   -rd def_file=$build_dir/6_final.def \
   -rd tech_file=$build_dir/klayout.lyt \
   -rd gds_files=[join $gds_files " "] \
+  -rd empty_cells=[join $empty_cells " "] \
   -rd out_file=$build_dir/6_final.gds >@ stdout 2>@ stderr
 
 # Write the database before extraction, which drops the router's patches

@@ -25,9 +25,14 @@ if {[llength $route_layer_adjustment] == 1} {
   }
 }
 
-# Route globally. Without -allow_congestion any overflow stops the stage.
+# Route globally. Without -allow_congestion any overflow stops the stage;
+# a level's own route settings may allow some.
+set global_route_options {}
+if {[file exists flow/$block/route.tcl]} {
+  source flow/$block/route.tcl
+}
 pin_access
-global_route -congestion_report_file $reports/5_congestion.rpt -verbose
+global_route {*}$global_route_options -congestion_report_file $reports/5_congestion.rpt -verbose
 
 # Repair slew and capacitance, then setup and hold, on global-route
 # parasitics, legalize, and route globally again from the start. The
@@ -40,7 +45,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -congestion_report_file $reports/5_congestion_repair.rpt -verbose
+global_route {*}$global_route_options -congestion_report_file $reports/5_congestion_repair.rpt -verbose
 
 # Report slack at global route
 estimate_parasitics -global_routing

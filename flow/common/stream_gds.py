@@ -4,7 +4,7 @@ import sys
 
 import pya
 
-# Settings from klayout -rd: top, def_file, tech_file, gds_files, out_file
+# Settings from klayout -rd: top, def_file, tech_file, gds_files, empty_cells, out_file
 print(f"stream_gds: reading {def_file} with {tech_file}")
 technology = pya.Technology()
 technology.load(tech_file)
@@ -29,7 +29,9 @@ block.copy_tree(top_cell)
 
 # Stop on a cell without layout, and on a block without the router's vias,
 # which KLayout drops with only a warning when it misses the technology LEF
-empty = [cell.name for cell in stream.each_cell() if cell.is_empty()]
+# Macros that ship without a layout stay empty, as black boxes
+allowed = set(empty_cells.split())
+empty = [cell.name for cell in stream.each_cell() if cell.is_empty() and cell.name not in allowed]
 if empty:
     print(f"stream_gds: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:10])}")
     sys.exit(1)

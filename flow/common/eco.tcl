@@ -1,0 +1,133 @@
+# Timing ECO on the routed block
+
+source flow/common/config.tcl
+source flow/$block/setup.tcl
+source flow/common/corners.tcl
+set_thread_count $threads
+set reports $build_dir/reports
+file mkdir $reports
+
+# Read the routed block with its extracted parasitics at each corner
+read_corners $repair_corners
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $flow_dont_use
+unset_dont_use [get_lib_cells [hold_masters]]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+report_corner_slack $repair_corners $reports/5_eco_slack_before.txt
+puts "eco: before [string trim [exec cat $reports/5_eco_slack_before.txt]]"
+
+# Take the level's own ECO settings
+set eco_repair 1
+if {[file exists flow/$block/eco.tcl]} {
+  source flow/$block/eco.tcl
+}
+if {!$eco_repair} {
+  write_db $build_dir/5_eco.odb
+  file copy -force $build_dir/5_route.spef $build_dir/5_eco.spef
+  file copy -force $reports/5_eco_slack_before.txt $reports/5_eco_slack.txt
+  set channel [open $reports/5_eco.txt w]
+  puts $channel "changed_cells 0"
+  close $channel
+  puts "eco: no repair on this level; wrote $build_dir/5_eco.odb unchanged"
+  exit
+}
+
+# Note every cell's master and place, so that the nets of changed cells can
+# be found after repair
+set block_db [ord::get_db_block]
+set before [dict create]
+foreach inst [$block_db getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Take out the fill and repair setup, then hold, on the extracted parasitics
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+
+# Legalize only the new and resized cells. Every other cell is locked, so
+# that the wires around it stay valid.
+set locked {}
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Remove the wires of every signal net whose cells were added, resized or
+# moved, because the detailed router keeps a net's old wires
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+
+# Route the changed nets in detail, then fill and connect the fill
+detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {![design_is_routed]} {
+  error "eco: some nets are not routed"
+}
+set antenna_violations [check_antennas -report_file $reports/5_eco_antennas.txt]
+set fill_masters {}
+foreach vt $vt_flavours {
+  foreach base $fill_cells {
+    lappend fill_masters [cell_name $base $vt]
+  }
+}
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+write_db $build_dir/5_eco.odb
+puts "eco: wrote $build_dir/5_eco.odb"
+
+# Report slack on parasitics extracted afresh
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_eco.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/5_eco.spef
+}
+report_corner_slack $repair_corners $reports/5_eco_slack.txt
+set channel [open $reports/5_eco.txt w]
+puts $channel "changed_cells $changed_cells"
+puts $channel "router_violations $violations"
+puts $channel "antenna_violations $antenna_violations"
+close $channel
+foreach file {5_eco_slack 5_eco} {
+  puts "eco: [string trim [exec cat $reports/$file.txt]]"
+}
