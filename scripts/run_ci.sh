@@ -52,10 +52,10 @@ must_fail() {
 
 # Start the function checks beside the flow
 echo "ci: starting the function checks of both levels"
-signoff run signoff/alu_top.toml --only lock,design,bench,mutants -j 4 \
+signoff run signoff/alu_top.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out "$out/function_top" > "$out/function_top.log" 2>&1 &
 top_job=$!
-signoff run signoff/alu_tile.toml --only lock,design,bench,mutants -j 2 \
+signoff run signoff/alu_tile.toml --only lock,design,bench,coverage,mutants -j 2 \
   --out "$out/function_tile" > "$out/function_tile.log" 2>&1 &
 tile_job=$!
 

@@ -46,9 +46,11 @@ foreach inst [$block_db getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Take out the fill and repair setup, then hold, on the extracted parasitics
+# Take out the fill and repair slew and capacitance, then setup and hold, on
+# the extracted parasitics
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 

@@ -28,6 +28,7 @@ if {[llength $route_layer_adjustment] == 1} {
 # Route globally. Without -allow_congestion any overflow stops the stage;
 # a level's own route settings may allow some.
 set global_route_options {}
+set repair_setup_at_global_route 1
 if {[file exists flow/$block/route.tcl]} {
   source flow/$block/route.tcl
 }
@@ -40,7 +41,9 @@ global_route {*}$global_route_options -congestion_report_file $reports/5_congest
 # nets that hold repair moves, where a whole new route takes under one.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+if {$repair_setup_at_global_route} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement
 check_placement -verbose
