@@ -14,26 +14,39 @@ hardened once and placed eight times, and `alu_top` (the tiles, the ten
 SRAMs, the spine that broadcasts the header and collects the results, AXI and
 BIST).
 
-![Top level after placement](runs/002_top_place.png)
+![Tile after routing, M5 and M6](runs/009_tile_route.png)
 
-The design is not signed off. The table gives the state at the last landing;
+The design is not signed off and the RTL is not frozen. The tile is routed
+and has a whole sign-off run; the top is placed and has its clock trees, but
+is not routed. The table gives the state at the last landing, and
 `signoff/pending` lists every open item with its figure.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 1 header per cycle | 1.0 | bench `workload`, commit e798ee5 |
-| Latency | at most 9 cycles | 8 | bench `workload`, commit e798ee5 |
-| Tile placed setup slack, slow corner | at least -42 ps | +69.5 ps | runs/001, commit 2189220 |
-| Tile instances | 26,000 planned | 17,737 | runs/001, commit 2189220 |
-| Tile utilization at placement | 50% | 50.8% | runs/001, commit 2189220 |
-| Tile SLVT share | at most 25% | 8.4% | runs/001, commit 2189220 |
-| Top placed setup slack, slow corner | at least -42 ps | -69.1 ps before repair, one endpoint (SRAM read into its BIST compare, an estimate) | runs/004, last row |
-| Top global-route overflow at placement | none | 0 (29.6% usage) | runs/002, commit ff6c900 |
-| Top die | whole even bump pitches | 500 x 300 um (10 x 6) | runs/002, commit ff6c900 |
-| Top SLVT share | at most 25% | 1.2% | runs/004, last row |
-| Static IR drop | 0.6% tile, 1.8% top | not run yet | |
-| Idle to peak standard-cell power | at most 15% | not run yet | |
-| Timing closed in every mode | all slack met | not run yet | |
+| Throughput | 1 header per cycle | 1.0 | bench `workload`, commit aa4e054 |
+| Latency | at most 9 cycles | 8 | bench `workload`, commit aa4e054 |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% (both levels) | `signoff run --only coverage`, commit 04f0769 |
+| Tile setup slack, slow corner, routed | at least 0 | -17.5 ps (1 output, 6 internal endpoints) | runs/009, tile sign-off before the ECO |
+| Tile hold slack, fast corner, routed | at least 0 | -12.6 ps (13 endpoints) | runs/009, tile sign-off before the ECO |
+| Tile static IR drop at the peak workload | at most 0.6% (0.48% at 1.25 times) | 0.119% (0.149% at 1.25 times) | runs/009, fed at the top's M7 strap crossings |
+| Tile power at the peak workload | | 2.19 mW | runs/009 |
+| Tile DRC, LVS, routing | clean | 0 DRC, LVS and routing pass | runs/009 |
+| Tile instances | 26,000 planned | 18,985 placed (17,346 at synthesis) | runs/009 |
+| Tile utilization | 50% at the start | 54.7% routed | runs/009 |
+| Tile SLVT share | at most 25% | 7.8% | runs/009 |
+| Top placed setup slack, slow corner, ideal clocks | at least -42 ps | +12.9 ps | runs/005, commit 04f0769 |
+| Top setup and hold after the tree | at least 0 | -147.3 ps (SS), -40.7 ps (FF) | runs/007 |
+| Top global-route overflow | none | 0 at placement; 53 after the tree | runs/002, runs/008 |
+| Top die | whole even bump pitches | 500 x 300 um (10 x 6) | runs/002 |
+| Top SLVT share | at most 25% | 2.9% after the tree | runs/007 |
+| Static IR drop of the top | at most 1.8% | not run (top not routed) | |
+| Idle to peak standard-cell power | at most 15% | not measured | |
+| Timing closed in every mode | all slack met | not met | |
+
+Top timing figures include paths into and out of the SRAMs, whose view is
+typical-only, so they are estimates. The tile's figures come from the tile's
+first whole sign-off run (runs/009); its timing ECO stage was being rerun
+when the figures were taken.
 
 ## Using the repository
 
@@ -44,9 +57,11 @@ platform files are used where they lie (`$PDK_ROOT`, `$FLOW_HOME`).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function checks of both levels (lock, design, bench, mutants), the tile through placement with its flow and floorplan checks, early sign-off of both levels, and the project's own checks on damaged inputs |
+| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the tile through placement with its flow and floorplan checks, early sign-off of both levels, and the project's own checks on damaged inputs |
 | `make tile-place`, `make tile-views` | the tile through placement, and its LEF and Liberty views |
 | `make top-place` | the top through placement |
+| `make tile-final`, `make top-final` | a level through the clock tree, routing, the timing ECO and the final database, GDS, netlist and parasitics |
+| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command and the project's own checks (scripts/run_signoff.sh) |
 | `signoff run signoff/alu_top.toml` | the whole sign-off of a level |
 
 Build outputs go to `build/`, which is never committed. The documents are in
