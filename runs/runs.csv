@@ -12,4 +12,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instance
 006,alu_tile,9a0e016,route,-21.9,-49.3,-12.6,0,0,2449.1,18985,runs/006_tile_route.rst
 007,alu_top,11b0503,cts,-147.3,-4436.2,-40.7,,,,,runs/007_top_clock_tree.rst
 008,alu_top,11b0503,global route (stopped),,,-57.6,53,,,,runs/008_top_route_first.rst
-009,alu_tile,11b0503,signoff (before ECO),-17.5,-29.4,-12.6,0,0,2431.4,18985,runs/009_tile_signoff.rst
+009,alu_tile,11b0503,signoff (before ECO),-17.5,-44.9,-12.6,0,0,2431.4,18985,runs/009_tile_signoff.rst
