@@ -207,9 +207,10 @@ Let m be the ``axi`` edge that samples ``mbist_mode`` high. The core enters
 no-ops. The table enables and a pending command are cleared at m+2.
 
 Let s be the ``axi`` edge that samples a rising ``mbist_start``. The March
-test runs from edge s+1 for 640 ``clk`` cycles. Each macro's wrapper registers
-its compare result, so ``mbist_done`` rises at the first ``axi`` edge after
-the last compare has been taken, about 645 ``clk`` edges after s. ``STATUS`` bits 25:16 collect the failing macros while the
+test runs from edge s+1 for 640 ``clk`` cycles. Each macro's wrapper reduces
+its compare over two edges, sixteen bits a group first, so ``mbist_done``
+rises at the first ``axi`` edge after the last compare has been taken, about
+646 ``clk`` edges after s. ``STATUS`` bits 25:16 collect the failing macros while the
 test runs and are final when ``mbist_done`` rises.
 
 Let f be the ``axi`` edge that samples ``mbist_mode`` low. ``mbist_done`` and

@@ -405,8 +405,9 @@ zeros and all ones:
 5. down: read 1, write 0
 6. up or down: read 0
 
-Each read is compared bit by bit in the cycle after it, so one test takes
-about 640 cycles. At the end ``mbist_done`` rises, and ``mbist_fail`` is high
+Each read is compared bit by bit in the cycle after it, in sixteen groups of
+sixteen bits beside its macro, and the groups are combined one edge later. One
+test takes about 640 cycles. At the end ``mbist_done`` rises, and ``mbist_fail`` is high
 if any bit of any macro read wrong. Both hold until the next start, until
 ``mbist_mode`` falls, or until a core reset. ``STATUS`` repeats them, with the
 failing macros.
