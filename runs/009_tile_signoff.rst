@@ -49,6 +49,30 @@ rows were removed. Figures of the run:
    * - Coverage, mutants
      - 100% of lines and branches, 96.7% of mutants caught
 
+Power window
+------------
+
+That run took power over the whole workload run, 8.77 us, of which the
+traffic fills only 1.26 us, so 2.19 mW and 0.119% averaged in the set-up.
+Both configurations now take the window that the bench prints
+(``from_ns = "traffic_start_ns"``, ``to_ns = "traffic_end_ns"``), and
+``signoff run signoff/alu_tile.toml --only power,ir`` on the same database
+gave:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 340 s
+         note: activity is counted from 7490.15 to 8749.49 ns of the run's 8766.17
+   FAIL  ir           drop/VDD: 0.79429 % (at most 0.6), 5.56 mV at clkbuf_leaf_49_g_alu[0].u_alu.clk (93.798, 5.67)
+                      drop/VSS: 0.79929 % (at most 0.6), 5.59 mV at _24622_ (17.577, 6.48)
+   figures: power_mw=14.526
+
+The worst drop lies beside the pin edge, where the port registers and their
+buffers are densest. The tile's grid needs more straps or feed points there.
+
+ECO
+---
+
 The remaining slack and slew misses are the ECO stage's work
 (``flow/common/eco.tcl``): slew repair, setup repair, hold repair with every
 unchanged cell locked, then a detailed route of the changed nets. A trial of

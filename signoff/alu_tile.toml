@@ -61,6 +61,8 @@ load_ff = 4.0
 # straps cross the tile's M6 straps, written by scripts/tile_power_sources.py
 [power]
 workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 sources.VDD = [
   ["M6", 1.488, 4.164],
   ["M6", 1.488, 9.564],

@@ -66,6 +66,8 @@ reason = "the tester drives the reset pins in step with the clocks while scan_mo
 # straps under their pads, written by flow/alu_top/ir_feeds.tcl
 [power]
 workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 sources.VDD = [
   ["M9", 27.000, 19.000],
   ["M9", 27.000, 23.000],

@@ -28,8 +28,8 @@ is not routed. The table gives the state at the last landing, and
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% (both levels) | `signoff run --only coverage`, commit 04f0769 |
 | Tile setup slack, slow corner, routed | at least 0 | -17.5 ps (1 output, 6 internal endpoints) | runs/009, tile sign-off before the ECO |
 | Tile hold slack, fast corner, routed | at least 0 | -12.6 ps (13 endpoints) | runs/009, tile sign-off before the ECO |
-| Tile static IR drop at the peak workload | at most 0.6% (0.48% at 1.25 times) | 0.119% (0.149% at 1.25 times) | runs/009, fed at the top's M7 strap crossings |
-| Tile power at the peak workload | | 2.19 mW | runs/009 |
+| Tile static IR drop at the peak workload | at most 0.6% | 0.794% (VDD), 0.799% (VSS) | runs/009, over the traffic window, fed at the top's M7 strap crossings |
+| Tile power at the peak workload | | 14.53 mW | runs/009, over the traffic window |
 | Tile DRC, LVS, routing | clean | 0 DRC, LVS and routing pass | runs/009 |
 | Tile instances | 26,000 planned | 18,985 placed (17,346 at synthesis) | runs/009 |
 | Tile utilization | 50% at the start | 54.7% routed | runs/009 |
