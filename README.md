@@ -40,7 +40,9 @@ is not routed. The table gives the state at the last landing, and
 | Top die | whole even bump pitches | 500 x 300 um (10 x 6) | runs/002 |
 | Top SLVT share | at most 25% | 2.9% after the tree | runs/007 |
 | Static IR drop of the top | at most 1.8% | not run (top not routed) | |
-| Idle to peak standard-cell power | at most 15% | not measured | |
+| Idle to peak standard-cell power | at most 15% | 1.6% (2.47 against 153.8 mW; tiles 0.3%, top 5.6%) | scripts/power_ratio.py, routed tile and the top after its tree, commit 5457087 |
+| Scan chains shift end to end | every chain | tile 4 of 4, top 48 of 48 | scripts/scan_flush.py, routed tile and the top after its tree, commit 5457087 |
+| No control output unknown after reset | every control output | met on both levels | scripts/reset_xcheck.py, same netlists, commit 5457087 |
 | Timing closed in every mode | all slack met | not met | |
 
 Top timing figures include paths into and out of the SRAMs, whose view is
