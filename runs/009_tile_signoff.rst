@@ -77,5 +77,14 @@ The remaining slack and slew misses are the ECO stage's work
 (``flow/common/eco.tcl``): slew repair, setup repair, hold repair with every
 unchanged cell locked, then a detailed route of the changed nets. A trial of
 the ECO without slew repair changed 105 cells (100 hold buffers, 5 resized)
-and reached 13 router violations before it was stopped; the flow's ECO with
-slew repair was running when this record was written.
+and reached 13 router violations before it was stopped. The flow's ECO with
+slew repair changed 109 cells (4 slew buffers, 5 resized, 100 hold buffers),
+and its setup repair ended at +15.4 ps with the 10 ps margin on the
+extracted parasitics. Its detailed route started from more violations than
+the trial's and had not converged when the runs were stopped:
+
+.. code-block:: text
+
+   8192 3314 3016 1973 1171 930 693 571 476 434 318
+
+so the tile has no post-ECO database or sign-off run yet.
