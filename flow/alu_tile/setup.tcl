@@ -77,10 +77,11 @@ set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set hold_buffer_percent 50
 
 # Routing: signals on the placement's layers up to M6, fill of the first Vt
-# in every row. Global routing keeps a fifth of each layer for the detailed
-# router. A quarter overflowed beside the pin edge once hold repair had
-# added its delay cells there.
-set route_layer_adjustment 0.20
+# in every row. Global routing keeps half of M2, 30% of M3, 20% of M4 and 10%
+# of M5 and M6 for the detailed router. On one clock-tree database this cut
+# the router's first pass from 27,338 violations (a fifth of every layer
+# kept) to 19,269, with no overflow.
+set route_layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1}
 set fill_cells {FILLERxp5 FILLER}
 
 # Views for the top, from the final database unless VIEWS_SOURCE names an

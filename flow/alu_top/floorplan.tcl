@@ -102,6 +102,17 @@ set spine_y0 [expr {$south_y + $tile_height}]
 set spine_y1 $north_y
 puts "floorplan: spine from y [expr {$spine_y0 / double($dbu)}] to [expr {$spine_y1 / double($dbu)}] um"
 
+# No cells in the channels between the tiles of a row. A channel is a few um wide and reaches the
+# spine only through its own length, so logic placed there crowds its mouth: the first global route
+# of the top overflowed at the south end of the middle channel, where the south pins' registers and
+# buffers had been placed.
+for {set column 0} {$column < 3} {incr column} {
+  set channel_x0 [expr {$tiles_x0 + $column * $column_pitch + $tile_width}]
+  set channel_x1 [expr {$tiles_x0 + ($column + 1) * $column_pitch}]
+  odb::dbBlockage_create $block_db $channel_x0 $core_y0 $channel_x1 $spine_y0
+  odb::dbBlockage_create $block_db $channel_x0 $spine_y1 $channel_x1 $core_y1
+}
+
 # Spine height
 # About 2,100 signals run along the spine between columns 2 and 3: 1,280 bits of header and action data
 # to every tile, and the 768 result bits of columns 0 to 2 on their way east. Across an SRAM only M6
@@ -333,7 +344,8 @@ proc place_south_pins {ports tracks} {
   }
 }
 
-# Every fourth free M7 track carries a pin. Clocks and resets take the tracks nearest the centre,
+# Every eighth free M7 track carries a pin, so that each pin's net can run north on M7 over the
+# south tiles to the spine beside free tracks. Clocks and resets take the tracks nearest the centre,
 # the AXI pins run west from there, and the BIST and scan pins run east.
 set centre_x [expr {[[$block_db getDieArea] xMax] / 2}]
 set free [free_m7_tracks]
@@ -346,15 +358,15 @@ foreach x $free {
     lappend east_tracks $x
   }
 }
-proc every_fourth {tracks} {
+proc every_eighth {tracks} {
   set picked {}
-  for {set index 0} {$index < [llength $tracks]} {incr index 4} {
+  for {set index 0} {$index < [llength $tracks]} {incr index 8} {
     lappend picked [lindex $tracks $index]
   }
   return $picked
 }
-set west_tracks [every_fourth $west_tracks]
-set east_tracks [every_fourth $east_tracks]
+set west_tracks [every_eighth $west_tracks]
+set east_tracks [every_eighth $east_tracks]
 
 place_south_pins [ports_matching {clk rst_n}] [lrange $west_tracks 0 1]
 place_south_pins [ports_matching {axi_clk axi_rst_n}] [lrange $east_tracks 0 1]

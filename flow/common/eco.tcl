@@ -24,6 +24,7 @@ puts "eco: before [string trim [exec cat $reports/5_eco_slack_before.txt]]"
 
 # Take the level's own ECO settings
 set eco_repair 1
+set repair_slew_margin 10
 if {[file exists flow/$block/eco.tcl]} {
   source flow/$block/eco.tcl
 }
@@ -50,7 +51,7 @@ foreach inst [$block_db getInsts] {
 # the extracted parasitics
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 
@@ -71,8 +72,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Remove the wires of every signal net whose cells were added, resized or
-# moved, because the detailed router keeps a net's old wires
+# Count the cells that were added, resized or moved, and the nets on them
 set changed_nets [dict create]
 set changed_cells 0
 foreach inst [$block_db getInsts] {
@@ -89,18 +89,35 @@ foreach inst [$block_db getInsts] {
     }
   }
 }
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
+puts "eco: $changed_cells cells changed, [dict size $changed_nets] nets on them"
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
-# Route the changed nets in detail, then fill and connect the fill
-detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
+# The detailed router, given the old wires of every unchanged net and only
+# the changed nets to route, started from about 8,000 violations on the tile
+# and had 277 left after twelve passes. So every signal wire is taken out and
+# the whole block is routed again in detail along the global routes, which
+# keep the guides of every unchanged net.
+set removed_wires 0
+if {$changed_cells > 0} {
+  foreach net [$block_db getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed_wires
+    }
+  }
+}
+puts "eco: took out the wires of $removed_wires nets"
+
+# Route in detail, then fill and connect the fill
+set violations 0
+if {$removed_wires > 0} {
+  detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+}
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }

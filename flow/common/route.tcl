@@ -29,6 +29,11 @@ if {[llength $route_layer_adjustment] == 1} {
 # a level's own route settings may allow some.
 set global_route_options {}
 set repair_setup_at_global_route 1
+# Slew and capacitance repair at global route keeps this share of each limit
+# (percent) in hand for the detailed routes, which came out longer: the
+# tile's first sign-off run had 28 pins up to 13 ps over its 320 ps slew
+# limit at the slow corner, after a repair without margin
+set repair_slew_margin 10
 if {[file exists flow/$block/route.tcl]} {
   source flow/$block/route.tcl
 }
@@ -40,7 +45,7 @@ global_route {*}$global_route_options -congestion_report_file $reports/5_congest
 # incremental mode of the router took over ten minutes on the thousands of
 # nets that hold repair moves, where a whole new route takes under one.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 if {$repair_setup_at_global_route} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
