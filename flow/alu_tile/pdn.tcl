@@ -15,13 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 0.80% (VSS) at the bench's traffic window against the specification's
 # 0.6%, worst in the rows beside the pin edge. The same analysis on the
 # clock-tree database with that run's cell powers gave 0.86% and 0.77% with
-# those straps, 0.60% and 0.61% with 0.12 um straps at 2.7 um, and 0.49% and
-# 0.52% with 0.216 um straps at 2.7 um, which the grid now uses (estimates;
-# the sign-off run of the routed tile is the measure).
+# those straps, 0.55% and 0.56% with 0.216 um straps at 3.6 um, which the grid
+# now uses, and 0.49% and 0.52% with 0.216 um straps at 2.7 um (estimates;
+# the sign-off run of the routed tile is the measure). At 2.7 um, and with
+# 0.408 um straps at 5.4 um (0.56%, 0.50%), the straps leave too few free
+# M3 and M5 tracks for the 1,579 pins of the south edge.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 2.7
+add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 0.072 -pitch 3.6 -offset 2.7
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7 -extend_to_boundary
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
