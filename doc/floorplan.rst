@@ -31,6 +31,11 @@ Tile
    * - Supply pins
      - 9 VDD and 9 VSS M6 straps across the full width
      - the top's M7 straps land on them
+   * - M5 straps
+     - 0.216 um for each net, at a pitch of 3.6 um
+     - 0.12 um at 5.4 um dropped 0.79% at the traffic window (limit 0.6%);
+       the drop estimate with these is 0.55% (VDD) and 0.56% (VSS), and a
+       denser grid left too few free tracks for the pins
    * - Routing layers
      - M1 to M6
      - the specification's limit for the tile
@@ -92,6 +97,14 @@ Top
    * - Routing layers
      - signals on M2 to M7, M8 and M9 power only
      - the specification's limit for the top
+   * - Channels between the tiles of a row
+     - hard placement blockages, no cells
+     - the first route after the tree overflowed by 53 units at the south
+       end of the middle channel, where the south pins' registers and
+       buffers had been placed (``runs/008_top_route_first.rst``)
+   * - South pins (clocks, resets, AXI, BIST, scan)
+     - M7, on every eighth free track, clocks and resets nearest the centre
+     - each net can run north on M7 over the south tiles to the spine
 
 Macro k of memory 0 (MY, pins east) and macro k of memory 1 (R0, pins west)
 face each other across a 20 um gap that holds the merge and IR registers of

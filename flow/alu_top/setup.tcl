@@ -94,6 +94,10 @@ set place_density [setting PLACE_DENSITY 0.45]
 # macros and eight tiles did not finish in 33 minutes, so it is off
 set place_routability 0
 set place_padding 0
+# The channels between the tiles hold no cells, but global placement and
+# repair put some there, up to 49 um from the spine. The legalizer's default
+# reach (500 sites and 100 rows, 27 um) left 45 of them unplaced.
+set legalize_options {-max_displacement {2000 250}}
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4

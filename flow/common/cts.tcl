@@ -2,6 +2,10 @@
 
 source flow/common/config.tcl
 source flow/$block/setup.tcl
+# Options of every legalization; a level may let cells move further
+if {![info exists legalize_options]} {
+  set legalize_options {}
+}
 source flow/common/corners.tcl
 set_thread_count $threads
 set reports $build_dir/reports
@@ -19,7 +23,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Build the block's tree and legalize its buffers
 source flow/$block/clock.tcl
 estimate_parasitics -placement
-detailed_placement
+detailed_placement {*}$legalize_options
 
 # Read the constraints again on the built tree, so that the port delays count
 # from the registers' mean clock arrival
@@ -64,7 +68,7 @@ foreach bterm [$block_db getBTerms] {
 puts "cts: buffered $buffered ports"
 
 # Legalize the repairs
-detailed_placement
+detailed_placement {*}$legalize_options
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -2,6 +2,10 @@
 
 source flow/common/config.tcl
 source flow/$block/setup.tcl
+# Options of every legalization; a level may let cells move further
+if {![info exists legalize_options]} {
+  set legalize_options {}
+}
 source flow/common/scan.tcl
 set_thread_count $threads
 file mkdir $build_dir/reports
@@ -33,7 +37,7 @@ if {[llength $scan_domains]} {
 # the new buffers
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement {*}$legalize_options
 optimize_mirroring
 global_connect
 
