@@ -5,6 +5,9 @@ design = "designs/alu_top.json"
 # axi_clk is clk divided by two outside the block, rising with every second
 # clk edge, so paths between the two are timed as ordinary paths
 related_clocks = [["clk", "axi_clk"]]
+# About 58,000 placed cells of the top's own beside eight tiles and ten SRAMs:
+# every tool gets four times its usual time
+patience = 4
 
 # Instruction SRAM, simulated by the bench's model with its stuck bit
 [[macro]]

@@ -83,10 +83,6 @@ set_input_delay {*}$outside -min $input_hold $column_inputs
 set_output_delay {*}$outside -max $output_budget $column_outputs
 set_output_delay {*}$outside -min 0 $column_outputs
 
-# In the flow's own mode, give paths from scan enable the shift clock's 10 ns
-# (twelve core cycles), because scan enable changes only between shift and
-# capture. Sign-off holds it by case analysis instead.
-if {$mode eq "flow"} {
-  set_multicycle_path 12 -setup -from [get_ports scan_en]
-  set_multicycle_path 11 -hold -from [get_ports scan_en]
-}
+# Scan enable has no exception in any mode. Sign-off holds it by case
+# analysis; the flow's own mode times it as one core cycle with the column
+# inputs' budget, so that repair builds its buffer tree to that.
