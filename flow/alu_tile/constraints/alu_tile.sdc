@@ -63,7 +63,7 @@ set outside [at_mean_arrival clk]
 # and the repair's 10 ps margin still asked for 1,300.
 set input_hold 50
 set spine_inputs [get_ports {in_cont* in_adata* in_instr*}]
-set column_inputs [get_ports {clk_en scan_en scan_in*}]
+set column_inputs [get_ports {clk_en scan_in*}]
 set column_outputs [get_ports {out_result* scan_out*}]
 if {$mode eq "shift"} {
   set input_budget 830
@@ -79,10 +79,21 @@ set_input_delay {*}$outside -min $input_hold $spine_inputs
 set_input_delay {*}$outside -max $input_budget $column_inputs
 set_input_delay {*}$outside -min $input_hold $column_inputs
 
+# In the flow's own mode scan enable is left free, so that repair buffers its
+# net and the shift paths get hold repair, but it takes no external delay:
+# sign-off holds it in every mode and never times its changes, which a tester
+# makes only between shift and capture. With the column inputs' 450 ps its
+# path through each scan-output gate to a scan output, which also has 450 ps
+# outside, could never meet one cycle (-331 ps after repair at global route).
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+} else {
+  set_input_delay {*}$outside -max $input_budget [get_ports scan_en]
+}
+set_input_delay {*}$outside -min $input_hold [get_ports scan_en]
+
 # Results to the collect registers
 set_output_delay {*}$outside -max $output_budget $column_outputs
 set_output_delay {*}$outside -min 0 $column_outputs
 
-# Scan enable has no exception in any mode. Sign-off holds it by case
-# analysis; the flow's own mode times it as one core cycle with the column
-# inputs' budget, so that repair builds its buffer tree to that.
+# Scan enable has no timing exception in any mode (see its input delay above).
