@@ -106,11 +106,14 @@ puts "floorplan: spine from y [expr {$spine_y0 / double($dbu)}] to [expr {$spine
 # spine only through its own length, so logic placed there crowds its mouth: the first global route
 # of the top overflowed at the south end of the middle channel, where the south pins' registers and
 # buffers had been placed.
+set channels {}
 for {set column 0} {$column < 3} {incr column} {
   set channel_x0 [expr {$tiles_x0 + $column * $column_pitch + $tile_width}]
   set channel_x1 [expr {$tiles_x0 + ($column + 1) * $column_pitch}]
-  odb::dbBlockage_create $block_db $channel_x0 $core_y0 $channel_x1 $spine_y0
-  odb::dbBlockage_create $block_db $channel_x0 $spine_y1 $channel_x1 $core_y1
+  lappend channels [list $channel_x0 $core_y0 $channel_x1 $spine_y0] [list $channel_x0 $spine_y1 $channel_x1 $core_y1]
+}
+foreach channel $channels {
+  odb::dbBlockage_create $block_db {*}$channel
 }
 
 # Spine height
@@ -212,6 +215,33 @@ tapcell \
   -endcap_master $tap \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
+
+# Take the rows out of the channels, with their taps and end caps, which
+# would otherwise stand in the channels' blockages
+proc inside_channel {box} {
+  foreach channel $::channels {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed_rows 0
+set removed_cells 0
+foreach inst [$block_db getInsts] {
+  if {![[$inst getMaster] isBlock] && [inside_channel [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+    incr removed_cells
+  }
+}
+foreach row [$block_db getRows] {
+  if {[inside_channel [$row getBBox]]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+puts "floorplan: took $removed_rows rows and $removed_cells taps and end caps out of the channels"
 
 # Power grid
 source [file join [file dirname [info script]] pdn.tcl]
