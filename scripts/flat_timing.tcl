@@ -3,6 +3,9 @@
 # Eight tiles, each bound to the tile's netlist
 set tile_count 8
 
+# Modes whose constraints hold scan_en at 1
+set scan_shift_modes {shift}
+
 # Print a session's progress with the seconds since it started
 set session_start [clock seconds]
 proc progress {text} {
@@ -15,6 +18,7 @@ proc progress {text} {
 proc load_flat_design {} {
   set mode $::env(FLAT_MODE)
   set corner $::env(FLAT_CORNER)
+  set damage [expr {[info exists ::env(FLAT_DAMAGE)] ? $::env(FLAT_DAMAGE) : ""}]
 
   # Take the cell and SRAM Liberty of this corner from the flow's settings.
   # The tile's own Liberty view is never read, so the tile links to its
@@ -47,6 +51,28 @@ proc load_flat_design {} {
   }
   set names [lmap tile $tiles {get_full_name $tile}]
   progress "tiles [join $names {, }]"
+  damage_design $damage $tiles
+
+  # Leave the clock gates' test enables free in shift, before the constraints
+  # hold scan_en at 1, so that port delays count from the same registers as
+  # in the other modes. With SE at 1, OpenSTA 3.1 disables the gate's
+  # unconditional CLK to GCLK arc because a conditional one applies, and the
+  # ASAP7 Liberty gives that arc a falling edge only, so no rising edge
+  # reaches the registers behind the gate. A generated clock on GCLK would
+  # find no rising source latency through the same arcs and start at 0 ps.
+  # With SE free every arc stays enabled, and warning 1521 names each pin.
+  set ::free_test_enables 0
+  if {$mode in $::scan_shift_modes && $damage ne "held_test_enable"} {
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+      set pin [get_pins -quiet [get_full_name $gate]/SE]
+      if {![llength $pin]} {
+        error "clock gate [get_full_name $gate] has no SE pin"
+      }
+      set_logic_dc $pin
+      incr ::free_test_enables
+    }
+    progress "left the test enable of $::free_test_enables clock gates free"
+  }
 
   # Read the mode's constraints, with port delays from the built trees.
   # They come before the parasitics, because a port load set after
@@ -114,19 +140,90 @@ proc unannotated_drivers {file} {
   return $count
 }
 
-# Registers whose clock pin sees no rising edge, where every flop of the
-# design takes the rising edge. Case analysis on a clock gate's test enable
-# can leave only the falling edge of its clock arc.
-proc unclocked_registers {file} {
-  set channel [open $file w]
-  set count 0
+# Disconnect the clock pin of one register of the first tile, in this
+# session only, to see the clock checks fail
+proc damage_design {damage tiles} {
+  if {$damage ne "open_clock"} {
+    return
+  }
+  set prefix "[get_full_name [lindex $tiles 0]]/"
   foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin arrival_max_rise] eq "-INF"} {
+    if {[string first $prefix [get_full_name $pin]] == 0} {
+      disconnect_pin [get_nets -of_objects $pin] $pin
+      progress "damage: disconnected [get_full_name $pin]"
+      return
+    }
+  }
+  error "no register found in [get_full_name [lindex $tiles 0]]"
+}
+
+# Edge on which a register's clock pin acts, from its clock-to-output arcs,
+# else from its setup arcs; one lookup for each cell and pin
+proc active_edge {pin} {
+  set key "[get_property [$pin instance] ref_name]/[get_property $pin lib_pin_name]"
+  if {[info exists ::active_edges($key)]} {
+    return $::active_edges($key)
+  }
+  set edges {}
+  foreach roles {{{Reg Clk to Q} {Latch En to Q}} setup} {
+    foreach edge [get_timing_edges -from $pin] {
+      if {[$edge role] in $roles} {
+        foreach arc [$edge timing_arcs] {
+          lappend edges [$arc from_edge_name]
+        }
+      }
+    }
+    if {[llength $edges]} {
+      break
+    }
+  }
+  set edges [lsort -unique $edges]
+  if {$edges ni {rise fall}} {
+    error "$key acts on '$edges', not on one clock edge"
+  }
+  set ::active_edges($key) $edges
+  return $edges
+}
+
+# Register clock pins and those that a clock reaches on the edge they act
+# on. The others are listed in a file, because their paths go untimed. An
+# open pin has an arrival of 0 but no clock.
+proc timed_clock_pins {file} {
+  set channel [open $file w]
+  set pins [all_registers -clock_pins]
+  set timed 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_[active_edge $pin]]
+    if {![llength [get_property $pin clocks]] || ![string is double -strict $arrival]
+        || [regexp -nocase {inf|nan} $arrival]} {
       puts $channel [get_full_name $pin]
-      incr count
+    } else {
+      incr timed
     }
   }
   close $channel
+  return [list [llength $pins] $timed]
+}
+
+# Register clock pins that no clock reaches, from OpenSTA's own check
+proc no_clock_pins {file} {
+  check_setup -verbose -no_clock > $file
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set count 0
+  set names 0
+  foreach line $lines {
+    if {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+    } elseif {[regexp {^  \S+$} $line]} {
+      incr names
+    } elseif {[string trim $line] ne ""} {
+      error "unparsed line in the clock check report $file: $line"
+    }
+  }
+  if {$names != $count} {
+    error "the clock check report $file counts $count pins and lists $names"
+  }
   return $count
 }
 
@@ -166,9 +263,15 @@ proc time_session {} {
   set tiles [load_flat_design]
   set unannotated [unannotated_drivers $out/annotation.txt]
 
-  # Time the whole design
+  # Count the register clock pins that are timed
   progress "timing"
-  set figures [dict create unclocked_registers [unclocked_registers $out/unclocked.txt]]
+  lassign [timed_clock_pins $out/unclocked.txt] clock_pins timed
+  set figures [dict create clock_pins $clock_pins timed_clock_pins $timed \
+    unclocked_registers [expr {$clock_pins - $timed}] no_clock_pins [no_clock_pins $out/no_clock.txt] \
+    free_test_enables $::free_test_enables]
+  progress "$timed of $clock_pins register clock pins see their active edge"
+
+  # Time the whole design
   foreach {check side} {setup max hold min} {
     dict set figures ${check}_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
     dict set figures ${check}_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
@@ -405,7 +508,8 @@ if {[namespace exists ::sta]} {
 # Take the report path and the options
 set usage "usage: tclsh scripts/flat_timing.tcl REPORT \[-top_netlist V\] \[-tile_netlist V\]\
 \[-top_spef SPEF\] \[-tile_spef SPEF\] \[-no_spef\] \[-ideal_clocks\] \[-sdc SDC\]\
-\[-modes \"func shift capture mbist\"\] \[-corners \"SS FF\"\] \[-work DIR\] \[-jobs 3\] \[-timeout 900\]"
+\[-modes \"func shift capture mbist\"\] \[-corners \"SS FF\"\] \[-work DIR\] \[-jobs 3\] \[-timeout 900\]\
+\[-damage open_clock|held_test_enable\]"
 if {![llength $argv] || [string match -* [lindex $argv 0]]} {
   stop flat_timing $usage
 }
@@ -419,8 +523,11 @@ close $channel
 
 # Read the options and check the inputs
 set options [parse_options flat_timing $usage \
-  [dict merge $flat_defaults {modes {func shift capture mbist} work build/flat_timing}] [lrange $argv 1 end]]
+  [dict merge $flat_defaults {modes {func shift capture mbist} work build/flat_timing damage ""}] [lrange $argv 1 end]]
 dict with options {}
+if {$damage ni {"" open_clock held_test_enable}} {
+  stop flat_timing "unknown damage '$damage'\n$usage"
+}
 set inputs [list $top_netlist $tile_netlist $sdc]
 if {$top_spef ne "" || $tile_spef ne ""} {
   lappend inputs $top_spef $tile_spef
@@ -436,13 +543,14 @@ foreach mode $modes {
   }
 }
 set settings [dict create FLAT_TOP_NETLIST $top_netlist FLAT_TILE_NETLIST $tile_netlist \
-  FLAT_TOP_SPEF $top_spef FLAT_TILE_SPEF $tile_spef FLAT_SDC $sdc FLAT_CLOCKS $clocks]
+  FLAT_TOP_SPEF $top_spef FLAT_TILE_SPEF $tile_spef FLAT_SDC $sdc FLAT_CLOCKS $clocks FLAT_DAMAGE $damage]
 set start [clock seconds]
 set status [run_sessions flat_timing [info script] $sessions $settings $jobs $timeout $work]
 
 # Collect the figures of every session
 set columns {setup_wns_ps setup_tns_ps setup_failing hold_wns_ps hold_tns_ps hold_failing
-  setup_boundary_failing hold_boundary_failing unannotated_drivers unclocked_registers}
+  setup_boundary_failing hold_boundary_failing unannotated_drivers clock_pins timed_clock_pins
+  unclocked_registers no_clock_pins free_test_enables}
 set rows {}
 set details {}
 set failures {}
@@ -476,10 +584,24 @@ foreach session $sessions {
   if {$unannotated ne "none" && $unannotated != 0} {
     lappend failures "$session: $unannotated drivers have no parasitics or only some"
   }
-  set unclocked [dict get $figures unclocked_registers]
-  if {$unclocked != 0} {
-    lappend failures "$session: $unclocked registers see no rising clock edge, so their paths are not timed\
-      (list in $work/${mode}_$corner/unclocked.txt)"
+  lassign [dict get $figures clock_pins] clock_pins
+  lassign [dict get $figures unclocked_registers] unclocked
+  lassign [dict get $figures no_clock_pins] no_clock
+  if {![string is integer -strict $clock_pins] || ![string is integer -strict $unclocked]
+      || ![string is integer -strict $no_clock]} {
+    lappend failures "$session: the clock pin counts '$clock_pins', '$unclocked' and '$no_clock' are not counts"
+  } else {
+    if {$clock_pins == 0} {
+      lappend failures "$session: no register clock pins were found"
+    }
+    if {$unclocked != 0} {
+      lappend failures "$session: $unclocked of $clock_pins register clock pins see no edge that they act on,\
+        so their paths are not timed (list in $work/${mode}_$corner/unclocked.txt)"
+    }
+    if {$no_clock != 0} {
+      lappend failures "$session: $no_clock register clock pins have no clock in check_setup -no_clock\
+        (list in $work/${mode}_$corner/no_clock.txt)"
+    }
   }
   foreach key {setup_worst hold_worst setup_into_tiles hold_into_tiles setup_out_of_tiles hold_out_of_tiles} {
     lappend details [format "%-8s %-3s %-19s %s" $mode $corner $key [dict get $figures $key]]
@@ -493,6 +615,9 @@ if {$top_spef eq ""} {
 }
 if {$clocks ne "propagated"} {
   lappend incomplete "clocks were ideal"
+}
+if {$damage ne ""} {
+  lappend incomplete "a damaged copy of the design was timed ($damage)"
 }
 if {[llength $failures]} {
   set verdict FAIL
@@ -512,22 +637,28 @@ puts $channel "top SPEF      [expr {$top_spef eq {} ? {none} : $top_spef}]"
 puts $channel "tile SPEF     [expr {$tile_spef eq {} ? {none} : "$tile_spef, read with -path for each tile"}]"
 puts $channel "constraints   $sdc"
 puts $channel "clocks        $clocks"
+puts $channel "damage        [expr {$damage eq {} ? {none} : $damage}]"
 puts $channel "sessions      [llength $sessions], one mode and one corner each, [expr {[clock seconds] - $start}] s"
 puts $channel ""
 puts $channel "SRAM delays come from the typical-only fakeram7_64x256 Liberty with the SDC's 10% derate"
 puts $channel "at both corners, so the SRAM paths are estimates. Port delays count from the register"
 puts $channel "nearest the mean clock arrival of every register of the flat design, tiles included, chosen"
-puts $channel "before the parasitics are read."
+puts $channel "before the parasitics are read. In [join $scan_shift_modes {, }] the test enable (SE) of every clock gate is"
+puts $channel "set don't care (set_logic_dc) before the constraints hold scan_en at 1, because OpenSTA then"
+puts $channel "passes only the falling edge through the ASAP7 gates' clock arcs."
 puts $channel ""
-set format "%-8s %-6s %12s %12s %8s %12s %12s %8s %9s %9s %12s %10s"
+set format "%-8s %-6s %12s %12s %8s %12s %12s %8s %9s %9s %12s %10s %10s %10s %9s %8s"
 puts $channel [format $format mode corner setup_wns_ps setup_tns_ps failing hold_wns_ps hold_tns_ps failing \
-  bnd_setup bnd_hold unannotated unclocked]
+  bnd_setup bnd_hold unannotated clock_pins timed unclocked no_clock free_se]
 foreach row $rows {
   puts $channel [format $format {*}$row]
 }
 puts $channel ""
 puts $channel "failing counts endpoints, and bnd_setup and bnd_hold those on paths through tile pins."
-puts $channel "unannotated counts drivers without parasitics, and unclocked registers with no rising clock edge."
+puts $channel "unannotated counts drivers without parasitics. clock_pins counts register clock pins (SRAMs"
+puts $channel "included), timed those that see the edge they act on, unclocked the rest, no_clock those that"
+puts $channel "check_setup -no_clock finds without a clock, and free_se the clock gates whose test enable was"
+puts $channel "left free."
 puts $channel ""
 puts $channel "Worst paths (slack ps, startpoint, endpoint), in full in $work/MODE_CORNER/paths.txt:"
 foreach line $details {
