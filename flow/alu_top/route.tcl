@@ -12,14 +12,9 @@ set global_route_options {-allow_congestion -congestion_iterations 10}
 # parasitics) without closing them (runs/008).
 set repair_setup_at_global_route 0
 
-# Legalize the repair's buffers with the level's reach (legalize_options in
-# setup.tcl), as the placement and clock-tree stages do: buffers on the
-# nets from the south pins can land in the blocked channels, far from a
-# free row. The route stage calls detailed_placement without options, so it
-# is wrapped here for this level only.
-if {[info commands ::detailed_placement_without_options] eq ""} {
-  rename ::detailed_placement ::detailed_placement_without_options
-  proc ::detailed_placement {args} {
-    ::detailed_placement_without_options {*}$::legalize_options {*}$args
-  }
-}
+# Hold repair at global route stops after 200 of its iterations. In the
+# first run with this placement it closed all but 5 of 480 endpoints within
+# 140 iterations (-9.5 ps left at u_cfg_regs.group_word[2]/D), then added
+# 340 buffers over 330 more iterations without changing the worst or total
+# slack, and was stopped.
+set hold_repair_options {-max_iterations 200}

@@ -29,6 +29,11 @@ if {[llength $route_layer_adjustment] == 1} {
 # a level's own route settings may allow some.
 set global_route_options {}
 set repair_setup_at_global_route 1
+# Further options of hold repair, and of every legalization
+set hold_repair_options {}
+if {![info exists legalize_options]} {
+  set legalize_options {}
+}
 # Slew and capacitance repair at global route keeps this share of each limit
 # (percent) in hand for the detailed routes, which came out longer: the
 # tile's first sign-off run had 28 pins up to 13 ps over its 320 ps slew
@@ -49,8 +54,9 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 if {$repair_setup_at_global_route} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-detailed_placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+  {*}$hold_repair_options -verbose
+detailed_placement {*}$legalize_options
 check_placement -verbose
 global_connect
 global_route {*}$global_route_options -congestion_report_file $reports/5_congestion_repair.rpt -verbose
