@@ -24,7 +24,6 @@ puts "eco: before [string trim [exec cat $reports/5_eco_slack_before.txt]]"
 
 # Take the level's own ECO settings
 set eco_repair 1
-set repair_slew_margin 10
 if {[file exists flow/$block/eco.tcl]} {
   source flow/$block/eco.tcl
 }
@@ -47,11 +46,14 @@ foreach inst [$block_db getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Take out the fill and repair slew and capacitance, then setup and hold, on
-# the extracted parasitics
+# Take out the fill and repair setup and hold on the extracted parasitics.
+# Slew and capacitance are repaired with margin at global route, not here:
+# an ECO's repair_design sizes its buffers on wire-load estimates (EST-0027),
+# and on the tile one of them, legalized among the locked cells, drove ten
+# loads through a 400 ps slew and took the worst setup path from +11 ps to
+# -114.7 ps after the new detailed route.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 
