@@ -12,9 +12,11 @@ set global_route_options {-allow_congestion -congestion_iterations 10}
 # parasitics) without closing them (runs/008).
 set repair_setup_at_global_route 0
 
-# Hold repair at global route stops after 200 of its iterations. In the
-# first run with this placement it closed all but 5 of 480 endpoints within
-# 140 iterations (-9.5 ps left at u_cfg_regs.group_word[2]/D), then added
-# 340 buffers over 330 more iterations without changing the worst or total
-# slack, and was stopped.
-set hold_repair_options {-max_iterations 200}
+# Hold repair at global route stops at 0.3% of the instances in new
+# buffers (about 220). In the first run with this placement it closed all
+# but 5 of 480 endpoints with 146 buffers in 140 iterations (-9.5 ps left
+# at u_cfg_regs.group_word[2]/D), then went on adding about one buffer an
+# iteration for 250 more iterations with the worst and total slack
+# unchanged. A limit of 200 iterations did not stop it. The option given
+# here follows the stage's own -max_buffer_percent and takes its place.
+set hold_repair_options {-max_buffer_percent 0.3}
