@@ -12,6 +12,50 @@ read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# Swap the driver of each slew miss to the fastest Vt of the same cell, on
+# the ECO's parasitics at each corner. The flavours share one footprint and
+# one pin layout, so the swap needs no placement or routing. The tile's
+# post-ECO sign-off run had two output ports driven by INVx1 (RVT) at 339
+# and 321 ps against 320 ps.
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/5_eco.spef
+}
+set fastest_vt [lindex [lsort -command {apply {{a b} {
+  expr {[lsearch {SLVT LVT RVT} $a] - [lsearch {SLVT LVT RVT} $b]}
+}}} $vt_flavours] 0]
+set swapped {}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    continue
+  }
+  if {$inst_name in $swapped} {
+    continue
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "finish: no instance $inst_name for the slew miss at $pin_name"
+  }
+  set master_name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[A-Z]+$} $master_name "_ASAP7_75t_[dict get $vt_tags $fastest_vt]" faster_name]
+      || $faster_name eq $master_name} {
+    continue
+  }
+  set faster [[ord::get_db] findMaster $faster_name]
+  if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} {
+    continue
+  }
+  $inst swapMaster $faster
+  lappend swapped $inst_name
+  puts "finish: $inst_name $master_name to $faster_name for slew at $pin_name"
+}
+puts "finish: swapped [llength $swapped] slew drivers to $fastest_vt"
+
 # Write the DEF and the netlist without taps and fill
 write_def $build_dir/6_final.def
 set physical_only {}
