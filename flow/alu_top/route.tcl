@@ -12,11 +12,14 @@ set global_route_options {-allow_congestion -congestion_iterations 10}
 # parasitics) without closing them (runs/008).
 set repair_setup_at_global_route 0
 
-# Hold repair at global route stops at 0.3% of the instances in new
-# buffers (about 220). In the first run with this placement it closed all
-# but 5 of 480 endpoints with 146 buffers in 140 iterations (-9.5 ps left
-# at u_cfg_regs.group_word[2]/D), then went on adding about one buffer an
-# iteration for 250 more iterations with the worst and total slack
-# unchanged. A limit of 200 iterations did not stop it. The option given
-# here follows the stage's own -max_buffer_percent and takes its place.
+# This pass routes the top in detail straight from its first global route,
+# without slew or hold repair there, to reach a routed top, its GDS and its
+# sign-off figures before the clock tree is reworked. Slew repair at global
+# route took 11 minutes (1,195 slew and 8 capacitance misses); hold repair
+# closed all but 5 of 480 endpoints with 146 buffers and then added about one
+# buffer an iteration with no gain, until its buffer limit (0.3% of the
+# instances, 201 buffers) stopped the stage with RSZ-0060. Each repair also
+# asks for a second global route of 12 minutes.
+set repair_design_at_global_route 0
+set repair_hold_at_global_route 0
 set hold_repair_options {-max_buffer_percent 0.3}

@@ -29,6 +29,8 @@ if {[llength $route_layer_adjustment] == 1} {
 # a level's own route settings may allow some.
 set global_route_options {}
 set repair_setup_at_global_route 1
+set repair_design_at_global_route 1
+set repair_hold_at_global_route 1
 # Further options of hold repair, and of every legalization
 set hold_repair_options {}
 if {![info exists legalize_options]} {
@@ -50,16 +52,29 @@ global_route {*}$global_route_options -congestion_report_file $reports/5_congest
 # incremental mode of the router took over ten minutes on the thousands of
 # nets that hold repair moves, where a whole new route takes under one.
 estimate_parasitics -global_routing
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+if {$repair_design_at_global_route} {
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+}
 if {$repair_setup_at_global_route} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-  {*}$hold_repair_options -verbose
-detailed_placement {*}$legalize_options
-check_placement -verbose
-global_connect
-global_route {*}$global_route_options -congestion_report_file $reports/5_congestion_repair.rpt -verbose
+if {$repair_hold_at_global_route} {
+  # Hold repair that reaches its buffer limit stops with RSZ-0060; the
+  # buffers that it placed stay, and the stage goes on
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+        {*}$hold_repair_options -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "route: hold repair stopped at its buffer limit: $message"
+  }
+}
+if {$repair_design_at_global_route || $repair_setup_at_global_route || $repair_hold_at_global_route} {
+  detailed_placement {*}$legalize_options
+  check_placement -verbose
+  global_connect
+  global_route {*}$global_route_options -congestion_report_file $reports/5_congestion_repair.rpt -verbose
+}
 
 # Report slack at global route
 estimate_parasitics -global_routing
