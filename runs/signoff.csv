@@ -1,0 +1,17 @@
+name,figure,value
+alu_tile,bench_headers_per_cycle,1
+alu_tile,bench_latency_cycles,8
+alu_tile,bench_traffic_end_ns,8749.49
+alu_tile,bench_traffic_start_ns,7490.15
+alu_tile,cell_area_um2,2424.7
+alu_tile,core_area_um2,4477.15
+alu_tile,die_area_um2,4789.75
+alu_tile,excepted_endpoints,0
+alu_tile,exceptions,1
+alu_tile,hold_slack_ns,0.008032
+alu_tile,period_ns,0.8333
+alu_tile,power_mw,14.8108
+alu_tile,setup_slack_ns,0.006488
+alu_tile,synth_cells,17346
+alu_tile,timed_endpoints,13207
+alu_tile,wire_length_um,212869
