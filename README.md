@@ -14,41 +14,56 @@ hardened once and placed eight times, and `alu_top` (the tiles, the ten
 SRAMs, the spine that broadcasts the header and collects the results, AXI and
 BIST).
 
-![Tile after routing, M5 and M6](runs/009_tile_route.png)
+![Tile after its ECO, M5 and M6](runs/011_tile_final.png)
 
-The design is not signed off and the RTL is not frozen. The tile is routed
-and has a whole sign-off run; the top is placed and has its clock trees, but
-is not routed. The table gives the state at the last landing, and
-`signoff/pending` lists every open item with its figure.
+The design is not signed off and the RTL is not frozen. The tile is routed,
+has passed its timing ECO and has a whole sign-off run that is OPEN on IR drop
+alone (`runs/011_tile_final.rst`). The top is placed with its clock trees and
+routed globally without overflow; its detailed route was running at the last
+landing, so it has no GDS and no sign-off run. The table gives the state at
+the last landing, and `signoff/pending` lists every open item with its figure.
+
+RTL freeze is not declared. The RTL has not changed since commit 04f0769, but
+the top's clock-tree database of this pass still misses at the spine's root
+clock gate (enable slack -48.3 ps at the slow corner, placement-estimate
+parasitics), which asks for an enable register beside that gate, computed one
+stage earlier.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 1 header per cycle | 1.0 | bench `workload`, commit aa4e054 |
 | Latency | at most 9 cycles | 8 | bench `workload`, commit aa4e054 |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% (both levels) | `signoff run --only coverage`, commit 04f0769 |
-| Tile setup slack, slow corner, routed | at least 0 | -17.5 ps (1 output, 6 internal endpoints) | runs/009, tile sign-off before the ECO |
-| Tile hold slack, fast corner, routed | at least 0 | -12.6 ps (13 endpoints) | runs/009, tile sign-off before the ECO |
-| Tile static IR drop at the peak workload | at most 0.6% | 0.794% (VDD), 0.799% (VSS) | runs/009, over the traffic window, fed at the top's M7 strap crossings |
-| Tile power at the peak workload | | 14.53 mW | runs/009, over the traffic window |
-| Tile DRC, LVS, routing | clean | 0 DRC, LVS and routing pass | runs/009 |
-| Tile instances | 26,000 planned | 18,985 placed (17,346 at synthesis) | runs/009 |
-| Tile utilization | 50% at the start | 54.7% routed | runs/009 |
-| Tile SLVT share | at most 25% | 7.8% | runs/009 |
-| Top placed setup slack, slow corner, ideal clocks | at least -42 ps | +12.9 ps | runs/005, commit 04f0769 |
-| Top setup and hold after the tree | at least 0 | -147.3 ps (SS), -40.7 ps (FF) | runs/007 |
-| Top global-route overflow | none | 0 at placement; 53 after the tree | runs/002, runs/008 |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% (both levels) | `signoff run --only coverage`, commit 04f0769; tile again in runs/011 |
+| Tile sign-off | SIGNOFF PASS | OPEN: 25 checks pass, IR drop open | runs/011, flow of commit dc4602d |
+| Tile setup slack, slow corner, routed | at least 0 | +6.5 ps | runs/011 |
+| Tile hold slack, routed | at least 0 | +8.0 ps (fast corner), +19.4 ps (slow) | runs/011 |
+| Tile slew | at most 320 ps | met (two output inverters swapped to SLVT) | runs/011 |
+| Tile static IR drop at the peak workload | at most 0.6% | 0.669% (VDD), 0.629% (VSS), south-east corner only | runs/011, over the traffic window, fed at the top's M7 strap crossings |
+| Tile power at the peak workload | | 14.81 mW | runs/011, over the traffic window |
+| Tile DRC, LVS, routing | clean | 0 DRC, LVS and routing pass | runs/011 |
+| Tile clock port skew, slow corner | at most 41.7 ps | 17.5 ps | runs/011 |
+| Tile instances | 26,000 planned | 19,704 without fill (17,346 at synthesis) | runs/011 |
+| Tile utilization | 50% at the start | 54.6% routed | runs/011 |
+| Tile SLVT share | at most 25% | 7.9% | scripts/vt_share.py on the database of runs/011 |
+| Top placed setup slack, slow corner, ideal clocks | at least -42 ps | -2.2 ps | runs/012, flow of commit f430e26 |
+| Top setup and hold after the tree | at least 0 | -139.0 ps (SS), +5.8 ps (FF) | runs/012 |
+| Top setup and hold at global route, no repair | at least 0 | -472.5 ps (SS), -24.9 ps (FF) | runs/012 |
+| Top clock port window, slow corner | at most 41.7 ps | 96.8 ps (skew 279.2 ps) | runs/012 |
+| Top global-route overflow | none | 0 | runs/012 |
 | Top die | whole even bump pitches | 500 x 300 um (10 x 6) | runs/002 |
-| Top SLVT share | at most 25% | 2.9% after the tree | runs/007 |
+| Top SLVT share | at most 25% | 1.8% at placement | runs/012 |
 | Static IR drop of the top | at most 1.8% | not run (top not routed) | |
-| Idle to peak standard-cell power | at most 15% | 1.6% (2.47 against 153.8 mW; tiles 0.3%, top 5.6%) | scripts/power_ratio.py, routed tile and the top after its tree, commit 5457087 |
-| Scan chains shift end to end | every chain | tile 4 of 4, top 48 of 48 | scripts/scan_flush.py, routed tile and the top after its tree, commit 5457087 |
-| No control output unknown after reset | every control output | met on both levels | scripts/reset_xcheck.py, same netlists, commit 5457087 |
-| Timing closed in every mode | all slack met | not met | |
+| Idle to peak standard-cell power | at most 15% | 1.6% (2.47 against 153.8 mW; tiles 0.3%, top 5.6%) | scripts/power_ratio.py, the earlier routed tile and top tree, commit 5457087 |
+| Scan chains shift end to end | every chain | tile 4 of 4 (runs/011 database); top 48 of 48 (earlier top tree, commit 5457087) | scripts/scan_flush.py |
+| No control output unknown after reset | every control output | tile met (runs/011 database); top met on its earlier tree, commit 5457087 | scripts/reset_xcheck.py |
+| Timing closed in every mode | all slack met | tile met; top not met | runs/011, runs/012 |
 
 Top timing figures include paths into and out of the SRAMs, whose view is
-typical-only, so they are estimates. The tile's figures come from the tile's
-first whole sign-off run (runs/009); its timing ECO stage was being rerun
-when the figures were taken.
+typical-only, so they are estimates. Of the project's own scripts, the SLVT
+share, tile utilization, scan flush and reset checks were run on the tile of
+runs/011; the top's scripts (flat timing, port skew, power ratio, the top's
+scan flush and reset check) were last run on the top's earlier clock-tree
+database and wait for a routed top.
 
 ## Using the repository
 
