@@ -95,3 +95,9 @@ What was not run
 
 The detailed route did not finish, so there is no routed top, no ECO, no GDS
 and no sign-off run of the top. The own scripts were not run on this pass.
+
+Placement density of the global-route database, with the M7 straps
+(``scripts/layout_picture.tcl`` with ``PICTURE_HEATMAP="Placement Density"``;
+tiles and SRAMs dark red, the blocked channels between the tiles green):
+
+.. image:: 012_top_global_route.png

@@ -11,6 +11,11 @@ foreach layer [split [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE
 }
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
+# A heat map on top, by its name in the display controls (for example
+# "Placement Density"), where PICTURE_HEATMAP asks for one
+if {[info exists ::env(PICTURE_HEATMAP)] && $::env(PICTURE_HEATMAP) ne ""} {
+  gui::set_display_controls "Heat Maps/$::env(PICTURE_HEATMAP)" visible true
+}
 
 # Write the whole die at the given microns per pixel
 set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
