@@ -99,6 +99,12 @@ must_fail floorplan_chains "FAIL" floorplan_check "$out/bad/broken_chain.odb"
 must_fail flow_supply "unconnected" flow_check_on open_supply
 must_fail flow_macro "illegal" flow_check_on illegal_macro
 
+# Clock gates of the RTL against their enables, and the same check on a copy
+# whose tile root gate has its test enable tied to 1
+step clock_gates python3 scripts/clock_gate_check.py --out "$out/clock_gates" --jobs 2
+must_fail clock_gates_damaged "tile 0 root clock rose with its enable low" \
+  python3 scripts/clock_gate_check.py --out "$out/clock_gates_damaged" --jobs 2 --damage tile_test_enable
+
 # Collect the function checks
 wait "$top_job"
 record function_top $?

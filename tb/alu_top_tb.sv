@@ -354,6 +354,94 @@ module alu_top_tb;
     end
   endfunction
 
+`ifdef CLOCK_GATE_CHECK
+  // Clock gates. Every gated clock must rise at exactly the edges for which
+  // its enable or scan_en was high. The names reach into the RTL's hierarchy,
+  // which a netlist does not keep, so only runs that define CLOCK_GATE_CHECK
+  // compile this check.
+  localparam int SRAM_GATE = 6;
+  localparam int STAGE_GATE = 8;
+  localparam int TILE_GATE = 9;
+  localparam int GATES = TILE_GATE + TILES;
+
+  logic [GATES-1:0] gate_clock;
+  logic [GATES-1:0] gate_enable;
+
+  function automatic string gate_label(int index);
+    case (index)
+      0: return "input bank";
+      1: return "spine root";
+      2: return "stage 2 bank";
+      3: return "stage 3 bank";
+      4: return "stage 7 bank";
+      5: return "stage 8 bank";
+      STAGE_GATE: return "staging register";
+      default: begin
+        if (index < STAGE_GATE) begin
+          return $sformatf("memory %0d SRAM", index - SRAM_GATE);
+        end
+        return $sformatf("tile %0d root", index - TILE_GATE);
+      end
+    endcase
+  endfunction
+
+  // Input bank and spine
+  assign gate_clock[0] = dut.u_in_gate.gated_clk;
+  assign gate_enable[0] = hdr_in_valid;
+  assign gate_clock[1] = dut.u_spine_gate.gated_clk;
+  assign gate_enable[1] = |dut.valid[7:1];
+  assign gate_clock[2] = dut.u_rd_gate.gated_clk;
+  assign gate_enable[2] = dut.valid[1];
+  assign gate_clock[3] = dut.u_ir_gate.gated_clk;
+  assign gate_enable[3] = dut.valid[2];
+  assign gate_clock[4] = dut.u_co_gate.gated_clk;
+  assign gate_enable[4] = dut.valid[6];
+  assign gate_clock[5] = dut.u_out_gate.gated_clk;
+  assign gate_enable[5] = dut.valid[7] & ~dut.core_reset;
+
+  // Memories, on a header read, a command grant or BIST
+  for (genvar m = 0; m < 2; m++) begin : g_sram_gate
+    assign gate_clock[SRAM_GATE + m] = dut.g_imem[m].u_imem.u_sram_gate.gated_clk;
+    assign gate_enable[SRAM_GATE + m] = dut.in_hit[m] | dut.grant[m] | dut.mbist_active;
+  end
+
+  // Staging register, on a staging write or a read-back capture
+  assign gate_clock[STAGE_GATE] = dut.u_cfg_regs.u_stage_gate.gated_clk;
+  assign gate_enable[STAGE_GATE] = dut.u_cfg_regs.stage_write_late | dut.u_cfg_regs.capture;
+
+  // Tile roots, open while stages 3, 4 or 5 hold a header. The expectation
+  // is taken from the valid pipeline rather than from clk_en, so that a fault
+  // in a tile's enable register is seen too.
+  for (genvar t = 0; t < TILES; t++) begin : g_tile_gate
+    assign gate_clock[TILE_GATE + t] = dut.g_tile[t].u_tile.u_clock_gate.gated_clk;
+    assign gate_enable[TILE_GATE + t] = |dut.valid[5:3];
+  end
+
+  // Take each enable before the clk edge, and judge the edge half a cycle later
+  for (genvar g = 0; g < GATES; g++) begin : g_gate_check
+    bit open;
+    bit rose;
+
+    always @(posedge clk) begin
+      open = gate_enable[g] | scan_en;
+    end
+
+    always @(posedge gate_clock[g]) begin
+      rose = 1'b1;
+    end
+
+    always @(negedge clk) begin
+      if (checking && rose && !open) begin
+        fail($sformatf("%s clock rose with its enable low", gate_label(g)));
+      end
+      if (checking && !rose && open) begin
+        fail($sformatf("%s clock did not rise with its enable high", gate_label(g)));
+      end
+      rose = 1'b0;
+    end
+  end
+`endif
+
   // Drive the header ports for one cycle
   task automatic drive_idle();
     hdr_in_valid <= 1'b0;

@@ -74,7 +74,7 @@ platform files are used where they lie (`$PDK_ROOT`, `$FLOW_HOME`).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the tile through placement with its flow and floorplan checks, early sign-off of both levels, and the project's own checks on damaged inputs |
+| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the clock-gate check of the RTL (scripts/clock_gate_check.py), the tile through placement with its flow and floorplan checks, early sign-off of both levels, and the project's own checks on damaged inputs |
 | `make tile-place`, `make tile-views` | the tile through placement, and its LEF and Liberty views |
 | `make top-place` | the top through placement |
 | `make tile-final`, `make top-final` | a level through the clock tree, routing, the timing ECO and the final database, GDS, netlist and parasitics |
