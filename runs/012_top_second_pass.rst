@@ -47,8 +47,10 @@ Figures
        setup -472.5 ps (TNS -142.1 ns), FF hold -24.9 ps (TNS -0.89 ns),
        1,067 slew misses (worst 967 ps at a spine gate's test enable)
    * - Detailed route
-     - started at 22:30 and still in its first pass at the landing
-     -
+     - started at 22:30 UTC; first pass 35 minutes
+     - 27,725 violations after the first pass; the second pass stood at
+       8,037 at 80% of the die at 23:28 UTC, when this record was written,
+       and the route was stopped with the session
 
 Repairs at global route
 -----------------------
@@ -75,20 +77,45 @@ Clock-gate enables
 ------------------
 
 On this pass's clock-tree database (SS only, placement-estimate parasitics,
-clock wires on M5) the enable of the spine's root gate misses:
+clock wires on M5, func mode) the enable of the spine's root gate misses:
 
 .. code-block:: text
 
-   u_spine_gate.u_icg             ena_slack  -48.3
-   g_imem[1].u_imem.u_sram_gate   ena_slack  +14.3
-   clone_1_u_spine_gate.u_icg     ena_slack  +19.9
-   g_imem[0].u_imem.u_sram_gate   ena_slack  +21.5
-   u_co_gate.u_icg                ena_slack  +30.8
+   gate                            launch CLK  ENA arrival  gate CLK  setup   slack
+   u_spine_gate (169.1, 150.7)        851.7       1005.6      232.0    91.2   -48.3
+   g_imem[1] u_sram_gate              820.2       1152.0      438.7    89.0   +14.3
+   clone_1_u_spine_gate               851.7       1178.7      470.0    88.0   +19.9
+   g_imem[0] u_sram_gate              820.2       1140.4      438.0    92.7   +21.5
+   u_co_gate                          851.7       1029.0      341.9    98.8   +30.8
+   u_out_gate                         851.8       1186.3      533.7   129.5   +34.5
+   u_in_gate (hdr_in_valid)             -         1175.6      477.9    74.7   +35.9
 
-The enable register that this asks for must be clocked from the gate's own
-branch. Fed from ``hdr_in_valid`` at the centre, it would miss: the pin is on
-the west edge, about 250 um away, and arrives 330 ps after the mean. It must
-sit near the input bank and drive the gate from there.
+The valid registers (x 204 to 212 um, y 111 um) are clocked at 851.7 ps, at
+the latest leaves of the free-running tree behind its 17-buffer delay chain,
+and the gate (80 um away) at 232 ps, which leaves 106 ps of the cycle for a
+path of 154 ps (clock to output 61, AND4 25, NAND2 44, wire 24).
+
+Candidate fixes, tried as hand-placed changes on a copy of that database
+(not legalized, no repair; estimates):
+
+- An enable register E = ~core_reset & (hdr_in_valid | valid[6:1]), one
+  cycle ahead, clocked from the spine gate's own early branch, misses on
+  hdr_in_valid wherever it sits (-257 ps beside the gate, -189 ps at the
+  west bank): that pin reaches the flop about 1,125 ps into the cycle.
+- The same register at the west bank with its clock pin moved after the
+  tree onto the input gate's clock net (483 to 543 ps), with one buffer on
+  its output and one on the valid bits' OR: spine gate +253.5 ps, E's
+  worst input (hdr_in_valid) +68.8 ps, hold +122 ps at both corners. This
+  is the change for the next pass: RTL for E, and a step in the clock script
+  that moves E's clock pin, as it moves the SRAMs' pins.
+- Moving the gate two or three buffers deeper gains 12.6 or 33.3 ps but
+  drags the mean arrival of its 4,864 sinks: worst setup -167.8 or
+  -183.1 ps, hold -16.8 or -39.7 ps.
+- Swapping the gate to SLVT gives -10.9 ps and moves its sinks earlier
+  (hold -10.3 ps on 31 endpoints).
+
+The enables of the rd, ir, co and out gates are driven by single INVx1 or
+BUFx3 cells over long wires, with 205 to 534 ps of slew at ENA.
 
 What was not run
 ----------------

@@ -19,15 +19,17 @@ BIST).
 The design is not signed off and the RTL is not frozen. The tile is routed,
 has passed its timing ECO and has a whole sign-off run that is OPEN on IR drop
 alone (`runs/011_tile_final.rst`). The top is placed with its clock trees and
-routed globally without overflow; its detailed route was running at the last
-landing, so it has no GDS and no sign-off run. The table gives the state at
+routed globally without overflow; its detailed route was in its second pass
+(27,725 violations after the first) when the session ended, so it has no GDS
+and no sign-off run. The table gives the state at
 the last landing, and `signoff/pending` lists every open item with its figure.
 
 RTL freeze is not declared. The RTL has not changed since commit 04f0769, but
 the top's clock-tree database of this pass still misses at the spine's root
 clock gate (enable slack -48.3 ps at the slow corner, placement-estimate
-parasitics), which asks for an enable register beside that gate, computed one
-stage earlier.
+parasitics), which asks for an enable register computed one stage earlier,
+at the west input bank, whose clock pin the clock script moves onto the input
+gate's clock net (estimated at +253.5 ps in runs/012).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
