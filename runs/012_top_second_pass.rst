@@ -48,9 +48,9 @@ Figures
        1,067 slew misses (worst 967 ps at a spine gate's test enable)
    * - Detailed route
      - started at 22:30 UTC; first pass 35 minutes
-     - 27,725 violations after the first pass; the second pass stood at
-       8,037 at 80% of the die at 23:28 UTC, when this record was written,
-       and the route was stopped with the session
+     - 27,725 violations after the first pass and 2,781 after the second
+       (23:37 UTC); the third pass stood at 2,329 at 40% of the die when this
+       record was written
 
 Repairs at global route
 -----------------------

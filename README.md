@@ -19,9 +19,9 @@ BIST).
 The design is not signed off and the RTL is not frozen. The tile is routed,
 has passed its timing ECO and has a whole sign-off run that is OPEN on IR drop
 alone (`runs/011_tile_final.rst`). The top is placed with its clock trees and
-routed globally without overflow; its detailed route was in its second pass
-(27,725 violations after the first) when the session ended, so it has no GDS
-and no sign-off run. The table gives the state at
+routed globally without overflow; its detailed route was in its third pass
+(27,725 violations after the first, 2,781 after the second) at the last
+landing, so it has no GDS and no sign-off run. The table gives the state at
 the last landing, and `signoff/pending` lists every open item with its figure.
 
 RTL freeze is not declared. The RTL has not changed since commit 04f0769, but
