@@ -47,10 +47,10 @@ Figures
        setup -472.5 ps (TNS -142.1 ns), FF hold -24.9 ps (TNS -0.89 ns),
        1,067 slew misses (worst 967 ps at a spine gate's test enable)
    * - Detailed route
-     - started at 22:30 UTC; first pass 35 minutes
-     - 27,725 violations after the first pass and 2,781 after the second
-       (23:37 UTC); the third pass stood at 2,329 at 40% of the die when this
-       record was written
+     - started at 22:30 UTC; first pass 35 minutes, 89 minutes in all
+     - 27,725, 2,781, 1,878, 98, 32, 31, 31, 2, 2, 2, 2, then 0 violations
+       after the twelfth pass; the routed database (``5_route.odb``) was
+       written at 23:59 UTC, 89 minutes after the route began
 
 Repairs at global route
 -----------------------
@@ -120,8 +120,11 @@ BUFx3 cells over long wires, with 205 to 534 ps of slew at ENA.
 What was not run
 ----------------
 
-The detailed route did not finish, so there is no routed top, no ECO, no GDS
-and no sign-off run of the top. The own scripts were not run on this pass.
+The top is routed in detail without router violations, but its extraction,
+ECO and final stages were still running when the session ended, so there is
+no final database, no GDS and no sign-off run of the top, and its timing on
+extracted parasitics is not known. The own scripts were not run on this
+pass.
 
 Placement density of the global-route database, with the M7 straps
 (``scripts/layout_picture.tcl`` with ``PICTURE_HEATMAP="Placement Density"``;

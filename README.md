@@ -19,9 +19,9 @@ BIST).
 The design is not signed off and the RTL is not frozen. The tile is routed,
 has passed its timing ECO and has a whole sign-off run that is OPEN on IR drop
 alone (`runs/011_tile_final.rst`). The top is placed with its clock trees and
-routed globally without overflow; its detailed route was in its third pass
-(27,725 violations after the first, 2,781 after the second) at the last
-landing, so it has no GDS and no sign-off run. The table gives the state at
+routed in detail with no router violations after twelve passes (runs/012),
+but its final stage had not run at the last landing, so it has no GDS and no
+sign-off run. The table gives the state at
 the last landing, and `signoff/pending` lists every open item with its figure.
 
 RTL freeze is not declared. The RTL has not changed since commit 04f0769, but
@@ -52,6 +52,7 @@ gate's clock net (estimated at +253.5 ps in runs/012).
 | Top setup and hold at global route, no repair | at least 0 | -472.5 ps (SS), -24.9 ps (FF) | runs/012 |
 | Top clock port window, slow corner | at most 41.7 ps | 96.8 ps (skew 279.2 ps) | runs/012 |
 | Top global-route overflow | none | 0 | runs/012 |
+| Top detailed route | 0 router violations | 0 after twelve passes (27,725 after the first) | runs/012 |
 | Top die | whole even bump pitches | 500 x 300 um (10 x 6) | runs/002 |
 | Top SLVT share | at most 25% | 1.8% at placement | runs/012 |
 | Static IR drop of the top | at most 1.8% | not run (top not routed) | |
