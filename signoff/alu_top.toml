@@ -14,6 +14,19 @@ patience = 4
 name = "fakeram7_64x256"
 model = ["tb/fakeram7_64x256.sv"]
 
+# The AXI slave answers OKAY (00) or SLVERR (10) only, so bit 0 of both
+# response channels is held at 0
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only; EXOKAY and DECERR, the codes with bit 0 set, are never sent"
+
+# Registers are 32-bit words: the slave decodes address bits 11 to 2
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset in address bits 1 and 0 is not decoded"
+
 # Scan chains and their ports are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
