@@ -16,3 +16,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instance
 010,alu_tile,52b8257,grid estimate (clock-tree database),,,,,,,,runs/010_tile_grid_estimate.rst
 011,alu_tile,dc4602d,signoff (after ECO),6.5,0.0,8.0,0,0,2424.7,19704,runs/011_tile_final.rst
 012,alu_top,f430e26,global route (no repair; detailed route unfinished),-472.5,-142140.5,-24.9,0,,60738.1,55670,runs/012_top_second_pass.rst
+013,alu_top,8b477ab,signoff (second pass; whole run),-337.2,-104600,-30.6,0,0,61940.5,66285,runs/013_top_final.rst
