@@ -186,7 +186,19 @@ module alu_top
 
   // Spine clock gates. Hold the output bank in a core reset, so that
   // hdr_out_data keeps the last header that left while the valid bits clear.
-  assign spine_enable = |valid[7:1];
+  //
+  // The spine gate's enable is registered one edge ahead: valid[7:1] after an
+  // edge is {valid[6:1], hdr_in_valid} before it, or zero in a core reset, so
+  // spine_enable equals |valid[7:1] at every edge after the first core reset.
+  // As a register it reaches the gate early in the cycle; the OR of the valid
+  // bits, from registers on the tree's late leaves, missed the gate's setup.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      spine_enable <= 1'b0;
+    end else begin
+      spine_enable <= hdr_in_valid | (|valid[6:1]);
+    end
+  end
   assign out_enable = valid[7] & ~core_reset;
 
   clock_gate u_spine_gate (

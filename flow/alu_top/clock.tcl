@@ -45,6 +45,42 @@ foreach inst [$block_db getInsts] {
   puts "clock: [$inst getName] moved from [$leaf getName] to [$branch getName]"
 }
 
+# Clock the spine gate's enable register from the input gate's clock net.
+# The free-running registers sit on the tree's late leaves, behind the delay
+# that matches the tiles' insertion, about 850 ps at the slow corner, while
+# the spine gate is clocked near 230 ps; from a late leaf the enable reached
+# the gate 48 ps too late. The input gate's clock net arrives at about 500 ps,
+# next to the register in the input bank, which leaves the enable about
+# 250 ps and the register's input from hdr_in_valid about 70 ps, with the
+# register's hold on the valid bits held by their later launch (estimates on
+# a hand-placed copy of the clock-tree database, runs/012).
+set enable_registers {}
+foreach inst [$block_db getInsts] {
+  if {[string match {spine_enable*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend enable_registers $inst
+  }
+}
+if {[llength $enable_registers] != 1} {
+  error "clock: expected one spine enable register, found [llength $enable_registers]"
+}
+set enable_register [lindex $enable_registers 0]
+set input_gate [$block_db findInst u_in_gate.u_icg]
+if {$input_gate eq "NULL"} {
+  error "clock: no input gate u_in_gate.u_icg"
+}
+set input_gate_clock [[$input_gate findITerm CLK] getNet]
+set enable_clock_pin [$enable_register findITerm CLK]
+set old_net [$enable_clock_pin getNet]
+$enable_clock_pin disconnect
+$enable_clock_pin connect $input_gate_clock
+puts "clock: [$enable_register getName] moved from [$old_net getName] to [$input_gate_clock getName]"
+if {[llength [$old_net getITerms]] == 1} {
+  set old_driver [[lindex [$old_net getITerms] 0] getInst]
+  puts "clock: [$old_net getName] now drives no sink; its driver [$old_driver getName] is removed"
+  odb::dbInst_destroy $old_driver
+  odb::dbNet_destroy $old_net
+}
+
 # Delay the AXI clock's tree to the core clock's insertion delay. The two
 # clocks come from one divider at the chip's clock root and are timed as
 # related, so their registers must be clocked together. Buffers go in one

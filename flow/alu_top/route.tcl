@@ -12,14 +12,16 @@ set global_route_options {-allow_congestion -congestion_iterations 10}
 # parasitics) without closing them (runs/008).
 set repair_setup_at_global_route 0
 
-# This pass routes the top in detail straight from its first global route,
-# without slew or hold repair there, to reach a routed top, its GDS and its
-# sign-off figures before the clock tree is reworked. Slew repair at global
-# route took 11 minutes (1,195 slew and 8 capacitance misses); hold repair
-# closed all but 5 of 480 endpoints with 146 buffers and then added about one
-# buffer an iteration with no gain, until its buffer limit (0.3% of the
-# instances, 201 buffers) stopped the stage with RSZ-0060. Each repair also
-# asks for a second global route of 12 minutes.
-set repair_design_at_global_route 0
+# Slew and capacitance are repaired at global route, with the margins of the
+# common script: the pass without it (runs/012) left 1,067 slew misses at
+# global route, the worst 967 ps at a spine gate's test enable, for sign-off
+# to report. The repair took 11 minutes there (1,195 slew and 8 capacitance
+# misses) and asks for a second global route of about 13 minutes.
+#
+# Hold repair at global route stays out: it closed all but 5 of 480
+# endpoints with 146 buffers and then added about one buffer an iteration
+# with no gain, until its buffer limit (0.3% of the instances, 201 buffers)
+# stopped it with RSZ-0060 (runs/012).
+set repair_design_at_global_route 1
 set repair_hold_at_global_route 0
 set hold_repair_options {-max_buffer_percent 0.3}
