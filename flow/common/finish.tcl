@@ -31,15 +31,30 @@ foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
     continue
   }
-  if {$inst_name in $swapped} {
-    continue
-  }
+  # OpenSTA prints names without the database's escapes before brackets
   set inst [[ord::get_db_block] findInst $inst_name]
   if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
   }
   if {$inst eq "NULL"} {
     error "finish: no instance $inst_name for the slew miss at $pin_name"
+  }
+  # A miss at an input is mended at the net's driver
+  set pin [$inst findITerm $pin_name]
+  if {$pin eq "NULL"} {
+    error "finish: no pin $pin_name on $inst_name"
+  }
+  if {![$pin isOutputSignal]} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "finish: the net at $inst_name/$pin_name has no driving cell; left as it is"
+      continue
+    }
+    set inst [$driver getInst]
+    set pin_name "$pin_name, driven from [$inst getName]/[[$driver getMTerm] getName]"
+  }
+  if {[$inst getName] in $swapped} {
+    continue
   }
   set master_name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_[A-Z]+$} $master_name "_ASAP7_75t_[dict get $vt_tags $fastest_vt]" faster_name]
@@ -51,8 +66,8 @@ foreach line [split $slew_report "\n"] {
     continue
   }
   $inst swapMaster $faster
-  lappend swapped $inst_name
-  puts "finish: $inst_name $master_name to $faster_name for slew at $pin_name"
+  lappend swapped [$inst getName]
+  puts "finish: [$inst getName] $master_name to $faster_name for slew at $pin_name"
 }
 puts "finish: swapped [llength $swapped] slew drivers to $fastest_vt"
 
