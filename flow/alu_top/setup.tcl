@@ -60,7 +60,7 @@ set sram_pair_gap 20.0
 
 # Input bank at the west end of the spine, output bank at the east end, found by register name
 set bank_width 20.0
-set input_bank {in_header* in_adata* *.u_imem.read_address* *.u_imem.read$* u_in_gate.* spine_enable*}
+set input_bank {in_header* in_adata* *.u_imem.read_address* *.u_imem.read$* u_in_gate.*}
 set output_bank {hdr_out_data* u_out_gate.*}
 
 # Keep-out around every macro
