@@ -16,26 +16,41 @@ BIST).
 
 ![Tile after its ECO, M5 and M6](runs/011_tile_final.png)
 
-The design is not signed off and the RTL is not frozen. The tile is routed,
-has passed its timing ECO and has a whole sign-off run that is OPEN on IR drop
-alone (`runs/011_tile_final.rst`). The top is placed with its clock trees and
-routed in detail with no router violations after twelve passes (runs/012),
-but its final stage had not run at the last landing, so it has no GDS and no
-sign-off run. The table gives the state at
-the last landing, and `signoff/pending` lists every open item with its figure.
+The design is not signed off. Both levels have a routed database, a GDS and
+a sign-off run:
 
-RTL freeze is not declared. The RTL has not changed since commit 04f0769, but
-the top's clock-tree database of this pass still misses at the spine's root
-clock gate (enable slack -48.3 ps at the slow corner, placement-estimate
-parasitics), which asks for an enable register computed one stage earlier,
-at the west input bank, whose clock pin the clock script moves onto the input
-gate's clock net (estimated at +253.5 ps in runs/012).
+- **Tile:** whole run OPEN on IR drop alone (`runs/011_tile_final.rst`).
+- **Top, second pass** (RTL of commit 04f0769): routed, GDS, and a whole
+  sign-off run that FAILS on timing, slew, port-register skew, IR drop and
+  two LVS shorts into tiles, among others (`runs/013_top_final.rst`).
+- **Top, third pass** (RTL of commit 2e93d0a, the frozen RTL): routed, GDS,
+  and the project's own checks; a partial sign-off run on it was stopped
+  unfinished, so its figures come from the flow's reports and the project's
+  scripts (`runs/014_top_third_pass.rst`). Against the second pass: the
+  spine gate's enable meets, slew misses fall from 1,055 to 50 and setup TNS
+  from -99.3 to -80.7 ns, and an ECO routes every wire away from the tiles'
+  open strips, where the second pass's two LVS shorts lay (sign-off LVS not
+  run on it), while SS setup (-381.0 ps) and FF hold (-66.3 ps) are
+  worse.
+
+`signoff/pending` lists every open item with its figure and run.
+
+**RTL freeze: declared at commit 2e93d0a.** That commit made the last RTL
+change, which the second pass's clock-tree report asked for: the spine's
+root clock gate missed its enable's setup by 48.3 ps at the slow corner
+(`runs/012_top_second_pass.rst`, "Clock-gate enables"). Its enable is now a
+register, loaded one edge ahead, and equal to the OR of the valid bits that
+it replaces at every edge after the first core reset. On the third pass's routed top the gate's enable
+meets with +46.0 ps (SS, extracted). Coverage (100% of lines and branches at
+both levels) runs in CI with the bench and the mutants. Any later RTL change
+needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 1 header per cycle | 1.0 | bench `workload`, commit aa4e054 |
 | Latency | at most 9 cycles | 8 | bench `workload`, commit aa4e054 |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% (both levels) | `signoff run --only coverage`, commit 04f0769; tile again in runs/011 |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% (both levels) | `signoff run`, top in runs/013 (RTL 04f0769) and on RTL 2e93d0a (function checks, runs/014); tile in runs/011 |
+| Mutants caught | at least 85% | tile 96.7%; top passes (one survivor in the SRAM wrapper's BIST compare) | runs/011, runs/013 |
 | Tile sign-off | SIGNOFF PASS | OPEN: 25 checks pass, IR drop open | runs/011, flow of commit dc4602d |
 | Tile setup slack, slow corner, routed | at least 0 | +6.5 ps | runs/011 |
 | Tile hold slack, routed | at least 0 | +8.0 ps (fast corner), +19.4 ps (slow) | runs/011 |
@@ -47,26 +62,26 @@ gate's clock net (estimated at +253.5 ps in runs/012).
 | Tile instances | 26,000 planned | 19,704 without fill (17,346 at synthesis) | runs/011 |
 | Tile utilization | 50% at the start | 54.6% routed | runs/011 |
 | Tile SLVT share | at most 25% | 7.9% | scripts/vt_share.py on the database of runs/011 |
-| Top placed setup slack, slow corner, ideal clocks | at least -42 ps | -2.2 ps | runs/012, flow of commit f430e26 |
-| Top setup and hold after the tree | at least 0 | -139.0 ps (SS), +5.8 ps (FF) | runs/012 |
-| Top setup and hold at global route, no repair | at least 0 | -472.5 ps (SS), -24.9 ps (FF) | runs/012 |
-| Top clock port window, slow corner | at most 41.7 ps | 96.8 ps (skew 279.2 ps) | runs/012 |
-| Top global-route overflow | none | 0 | runs/012 |
-| Top detailed route | 0 router violations | 0 after twelve passes (27,725 after the first) | runs/012 |
+| Top sign-off | SIGNOFF PASS | FAIL (second pass, whole run) | runs/013 |
+| Top setup slack, slow corner, routed | at least 0 | -337.2 ps (2,289 endpoints) sign-off, second pass; -381.0 ps extracted (flow), third pass; -1017.5 ps flat into tile 7, third pass | runs/013; runs/014 |
+| Top hold slack, routed | at least 0 | -30.6 ps (fast corner) sign-off, second pass; -66.3 ps (fast corner) extracted (flow), third pass | runs/013; runs/014 |
+| Top slew and capacitance | at most 320 ps, 92.16 fF | 958 slew, 139 capacitance misses (second pass, sign-off); 50 misses (third pass, flow) | runs/013; runs/014 |
+| Top clock port skew, slow corner | at most 41.7 ps | 101.2 ps (second pass, sign-off); port window 89.1 ps (third pass, flow) | runs/013; runs/014 |
+| Tile port registers against the top's, slow corner | within 41.7 ps | 4,623 outside (tiles clocked 726 to 810 ps against a top mean of 739 ps) | scripts/port_skew.tcl, runs/014 |
+| Top static IR drop at the peak workload | at most 1.8% | 16.7% (VDD), 19.2% (VSS) | runs/013, fed at the bump map's points |
+| Top power at the peak workload | | 283.1 mW (tiles counted at 14.81 mW each) | runs/013, over the traffic window |
+| Top DRC | clean | 0 in the command's sample of 300 of 1,500 windows (second pass); third pass not run, 1 router violation | runs/013; runs/014 |
+| Top LVS | clean | 2 shorts into tiles (second pass); third pass not run | runs/013 |
+| Top global-route overflow | none | 0 (both passes) | runs/012, runs/014 |
+| Top SLVT share | at most 25% | 4.0% (second pass), 2.5% (third pass) | scripts/vt_share.py, runs/013, runs/014 |
 | Top die | whole even bump pitches | 500 x 300 um (10 x 6) | runs/002 |
-| Top SLVT share | at most 25% | 1.8% at placement | runs/012 |
-| Static IR drop of the top | at most 1.8% | not run (top not routed) | |
-| Idle to peak standard-cell power | at most 15% | 1.6% (2.47 against 153.8 mW; tiles 0.3%, top 5.6%) | scripts/power_ratio.py, the earlier routed tile and top tree, commit 5457087 |
-| Scan chains shift end to end | every chain | tile 4 of 4 (runs/011 database); top 48 of 48 (earlier top tree, commit 5457087) | scripts/scan_flush.py |
-| No control output unknown after reset | every control output | tile met (runs/011 database); top met on its earlier tree, commit 5457087 | scripts/reset_xcheck.py |
-| Timing closed in every mode | all slack met | tile met; top not met | runs/011, runs/012 |
+| Idle to peak standard-cell power | at most 15% | 1.3% (3.06 against 227.4 mW; tiles 0.3%, top 2.6%) | scripts/power_ratio.py on the final databases of runs/011 and runs/013 |
+| Scan chains shift end to end | every chain | tile 4 of 4 (runs/011); top 48 of 48 (runs/013, runs/014) | scripts/scan_flush.py |
+| No control output unknown after reset | every control output | tile met (runs/011); top met (runs/013, runs/014) | scripts/reset_xcheck.py |
+| Timing closed in every mode | all slack met | tile met; top not met | runs/011, runs/013, runs/014 |
 
 Top timing figures include paths into and out of the SRAMs, whose view is
-typical-only, so they are estimates. Of the project's own scripts, the SLVT
-share, tile utilization, scan flush and reset checks were run on the tile of
-runs/011; the top's scripts (flat timing, port skew, power ratio, the top's
-scan flush and reset check) were last run on the top's earlier clock-tree
-database and wait for a routed top.
+typical-only, so they are estimates, as are the top's power and IR figures.
 
 ## Using the repository
 
@@ -82,7 +97,7 @@ platform files are used where they lie (`$PDK_ROOT`, `$FLOW_HOME`).
 | `make top-place` | the top through placement |
 | `make tile-final`, `make top-final` | a level through the clock tree, routing, the timing ECO and the final database, GDS, netlist and parasitics |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command and the project's own checks (scripts/run_signoff.sh) |
-| `signoff run signoff/alu_top.toml` | the whole sign-off of a level |
+| `signoff run signoff/alu_top.toml` | the whole sign-off of a level (the top's took 4 hours 20 minutes with 6 jobs, runs/013) |
 
 Build outputs go to `build/`, which is never committed. The documents are in
 `doc/`: the specification, the interface behaviour, the design review, the
