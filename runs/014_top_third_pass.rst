@@ -138,7 +138,7 @@ steps, run one by one):
 The flat setup miss into tile 7 (-1017.5 ps) is 636 ps worse than the
 top's own timing at that tile's pin through the tile's Liberty view
 (-381.0 ps). The two agree on the start point and the tile; the gap between
-them was not traced in this session and is listed as open.
+them was not traced and is listed as open.
 
 
 Tile IR experiment
