@@ -11,6 +11,15 @@ file mkdir $reports
 read_corners $repair_corners
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
+# A level's early parasitics (flow/LEVEL/parasitics.tcl), where it has
+# them, come ahead of the constraints: the port budgets count from the
+# register nearest the mean clock arrival (at_mean_arrival), which is chosen
+# once, when the constraints are read, and sign-off chooses it on extracted
+# parasitics.
+set early_spef $build_dir/5_route.spef
+if {[file exists flow/$block/parasitics.tcl]} {
+  source flow/$block/parasitics.tcl
+}
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $flow_dont_use
