@@ -1,7 +1,15 @@
 # Top clock trees
 
-# Estimate clock wires on the layer of the tree's trunks
-set_wire_rc -clock -layer $clock_wire_layer
+# Estimate clock wires with the platform's clock-wire figures (51 ohm/um),
+# which the stage has read from setRC.tcl, not with M5's (19 ohm/um). The
+# tree builder balances on this estimate, and only the platform's figures
+# agree with extraction on long clock wires. With M5's, the fifth pass's
+# tree showed the input and output banks balanced (0.0 and +16.5 ps from the
+# mean at the slow corner), while the platform's figures put them 57 ps
+# early and 77 ps late, as the third pass's sign-off run found them (input
+# bank early, port skew 88.9 ps: runs/016, runs/019). On the tile's routed
+# database the registers' extracted arrivals spread over 30.1 ps against
+# 27.9 ps with the platform's figures and 19.2 ps with M5's.
 
 # Let the tree builder take the SRAMs as register sinks. As blocks they would
 # go on its macro tree with the tiles, whose insertion delay it balances, and
@@ -23,26 +31,191 @@ clock_tree_synthesis \
 
 $sram setType BLOCK
 
-# Move each SRAM one level up its branch, to the net that drives its leaf
-# buffer, so that it is clocked about one buffer ahead of the registers that
-# feed it. The macro's inputs need about 50 ps of hold at every corner, which
-# would otherwise take several delay cells on each of its 270 inputs, and its
-# read data gains the same time.
+# The SRAMs stay on the leaves that the tree builder gives them. Moved one
+# level up their branches (the fifth pass), so that they were clocked ahead
+# of the registers that feed them, they hung on nets that also drive other
+# buffers: with the platform's clock-wire figures one such net carried
+# 114.4 fF, and its SRAM's clock pin saw a slew of 468 ps and 188.6 ps of
+# wire delay, 197 ps late rather than early, which left a hold miss of
+# 80.9 ps at its address that hold repair could not mend and its mismatch
+# registers 132.7 ps after the mean (this pass's first clock-tree database).
+# Their inputs' 50 ps of hold is left to hold repair.
+
+proc clock_gate_above {net} {
+  # Walk up the clock net's drivers to the port; return the first clock gate
+  set seen 0
+  while {$net ne "NULL" && $seen < 200} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input ""
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set input $term
+        break
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+    incr seen
+  }
+  if {$net ne "NULL"} {
+    error "clock: no clock port found above 200 levels of the clock net"
+  }
+  return ""
+}
+
+# Balance the gated branches' port registers to the mean arrival
+# The tree builder balances the branches under the clock gates against the
+# free branches only coarsely: on the fifth pass's tree, with the platform's
+# clock-wire figures, the input bank (u_in_gate) arrived 57.5 ps before the
+# mean and the output bank (u_out_gate) 76.9 ps after it at the slow corner,
+# against a port window of 41.7 ps (runs/019). For each clock gate below
+# which port registers lie, their mean arrival is compared with the mean of
+# all of clk's registers, in rounds: a late gate's clock pin moves up to the
+# net that drives its one-sink buffer or its leaf buffer, an early gate gets
+# one more delay buffer ahead of its clock pin. A gate stops when its
+# registers lie within the window, or when a step would overshoot it. A
+# step moves a branch by 25 to 40 ps at the slow corner, so the window is
+# 20 ps: at 10 ps, the first clock-tree database of this pass took the
+# output bank from -15.6 to +22.2 ps and the ir bank from +12.1 to -15.4 ps.
 set block_db [ord::get_db_block]
-foreach inst [$block_db getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
+set dbu [$block_db getDbUnitsPerMicron]
+set bank_window_ps 20.0
+set bank_delay_buffer [cell_name BUFx4 $clock_vt]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set port_register_names [port_registers]
+proc gate_offsets_ps {} {
+  # Mean offset from clk's mean arrival of each gate's port registers
+  set arrivals [register_clock_arrivals clk SS]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set sums [dict create]
+  set gate_of_net [dict create]
+  foreach name $::port_register_names {
+    set pin_name "$name/CLK"
+    if {![dict exists $arrivals $pin_name]} {
+      continue
+    }
+    set inst [$::block_db findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$::block_db findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "clock: no instance for port register $name"
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $gate_of_net [$net getId]]} {
+      dict set gate_of_net [$net getId] [clock_gate_above $net]
+    }
+    set gate [dict get $gate_of_net [$net getId]]
+    if {$gate eq ""} {
+      continue
+    }
+    dict lappend sums $gate [expr {([dict get $arrivals $pin_name] - $mean) * 1e12}]
   }
-  set clock_pin [$inst findITerm clk]
-  set leaf [$clock_pin getNet]
-  set driver [$leaf getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    error "clock: [$inst getName] is not on a buffered leaf"
+  set offsets [dict create]
+  dict for {gate list} $sums {
+    dict set offsets $gate [list [expr {[tcl::mathop::+ {*}$list] / [llength $list]}] [llength $list]]
   }
-  set branch [[[$driver getInst] findITerm A] getNet]
-  $clock_pin disconnect
-  $clock_pin connect $branch
-  puts "clock: [$inst getName] moved from [$leaf getName] to [$branch getName]"
+  return $offsets
+}
+proc delay_gate {gate_name count} {
+  set gate [$::block_db findInst $gate_name]
+  set box [$gate getBBox]
+  set pin_name "$gate_name/CLK"
+  insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::bank_delay_buffer \
+    -location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu) + 0.27 * ($count + 1)}]] \
+    -buffer_name gate_delay_${count}_[$gate getId] -net_name gate_delay_net_${count}_[$gate getId]
+  estimate_parasitics -placement
+}
+proc raise_gate {gate_name} {
+  # Connect the gate's clock pin to the input net of the buffer that drives
+  # it; a buffer left without a sink goes. The parasitics are estimated again
+  # after each change, since the next change fails on stale ones (EST-0104).
+  set pin [[$::block_db findInst $gate_name] findITerm CLK]
+  set net [$pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  set upper [[$buffer findITerm A] getNet]
+  $pin disconnect
+  $pin connect $upper
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  estimate_parasitics -placement
+  return 1
+}
+set gate_start [gate_offsets_ps]
+set gate_steps [dict create]
+set gate_done [dict create]
+for {set round 0} {$round < 16} {incr round} {
+  set offsets [expr {$round == 0 ? $gate_start : [gate_offsets_ps]}]
+  set changed 0
+  set raised_parents {}
+  dict for {gate entry} $offsets {
+    set offset [lindex $entry 0]
+    if {[dict exists $gate_done $gate] || abs($offset) <= $bank_window_ps} {
+      continue
+    }
+    set steps [expr {[dict exists $gate_steps $gate] ? [dict get $gate_steps $gate] : {}}]
+    if {$offset > 0} {
+      if {"delay" in $steps} {
+        dict set gate_done $gate 1
+        continue
+      }
+      if {![raise_gate $gate]} {
+        # The gate hangs on the gate above it: raise that one, once a round,
+        # and its other branches get delay buffers in later rounds
+        set parent [clock_gate_above [[[$block_db findInst $gate] findITerm CLK] getNet]]
+        if {$parent eq "" || $parent in $raised_parents || ![raise_gate $parent]} {
+          dict set gate_done $gate 1
+          continue
+        }
+        lappend raised_parents $parent
+        dict lappend gate_steps $parent raise
+        puts "clock: round $round, $gate late by [format %.1f $offset] ps; its parent gate $parent moves up"
+        incr changed
+        continue
+      }
+      dict lappend gate_steps $gate raise
+    } else {
+      if {"raise" in $steps && $offset > -2 * $bank_window_ps} {
+        dict set gate_done $gate 1
+        continue
+      }
+      delay_gate $gate [llength $steps]
+      dict lappend gate_steps $gate delay
+    }
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+set offsets [gate_offsets_ps]
+dict for {gate entry} $offsets {
+  set steps [expr {[dict exists $gate_steps $gate] ? [dict get $gate_steps $gate] : {}}]
+  puts [format "clock: gate %s, %d port registers at %+.1f ps from the mean at SS, %+.1f ps before balancing; %d moves up, %d delay buffers" \
+    $gate [lindex $entry 1] [lindex $entry 0] [lindex [dict get $gate_start $gate] 0] \
+    [llength [lsearch -all $steps raise]] [llength [lsearch -all $steps delay]]]
+}
+dict for {gate steps} $gate_steps {
+  if {![dict exists $offsets $gate]} {
+    puts "clock: gate $gate, no port registers of its own, moved up [llength [lsearch -all $steps raise]] times"
+  }
 }
 
 # Delay the AXI clock's tree to the core clock's insertion delay. The two
@@ -113,36 +286,6 @@ if {$core_mean - $axi_mean > $axi_balance_ps} {
 # this change none of the 393 ungated registers of clk lay below the mean
 # but the register itself, and 22 lay up to 25 ps after it); the register
 # then moves beside that leaf's driver.
-proc clock_gate_above {net} {
-  # Walk up the clock net's drivers to the port; return the first clock gate
-  set seen 0
-  while {$net ne "NULL" && $seen < 200} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set input ""
-    foreach term [$inst getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        set input $term
-        break
-      }
-    }
-    if {$input eq ""} {
-      return ""
-    }
-    set net [$input getNet]
-    incr seen
-  }
-  if {$net ne "NULL"} {
-    error "clock: no clock port found above 200 levels of the clock net"
-  }
-  return ""
-}
 set enable_registers {}
 foreach inst [$block_db getInsts] {
   if {[string match {spine_enable*} [$inst getName]] && [[$inst getMaster] isSequential]} {
