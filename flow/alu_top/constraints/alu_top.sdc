@@ -102,8 +102,11 @@ if {$timing_mode in {mbist shift}} {
   set_output_delay {*}$axi_clock -min 0 [get_ports {mbist_done mbist_fail}]
 } else {
   # The BIST results have no budget outside the BIST mode, where their registers hold them low. A
-  # bound as long as the BIST budget keeps the wires to their pins timed.
-  set_max_delay 830 -to [get_ports {mbist_done mbist_fail}]
+  # bound as long as the BIST budget keeps the wires to their pins timed. It counts from the
+  # registers' clock pins, as the BIST budget (837 ps after the mean clock arrival) does: counted
+  # from the clock's source it took in the axi_clk tree's insertion delay of about 836 ps at the
+  # slow corner, and missed by 116.9 ps on a path of 111 ps.
+  set_max_delay 830 -ignore_clock_latency -to [get_ports {mbist_done mbist_fail}]
 }
 
 # Scan, south edge
