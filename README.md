@@ -41,6 +41,21 @@ a GDS and a whole sign-off run:
   no detailed route has tried them yet. Its grid's IR drop is estimated at a median of 1.6%
   (`scripts/ir_estimate.tcl`), most of it in the M8 and M9 meshes, which the
   deck's width and spacing rules keep to a third of each layer for each net.
+- **Top, sixth pass** (`runs/020`), on the tile's final views, to global
+  route only. Changes: the clock tree is built and balanced on the
+  platform's clock-wire estimate (M5's had hidden the banks' spread), the
+  SRAMs stay on their leaves, each gated branch is balanced to the mean,
+  the route, ECO and final stages read parasitics before the constraints
+  (so that the port budgets' reference register is chosen on wires, as
+  sign-off chooses it), and the BIST results' bound outside BIST mode
+  counts from the registers' clock pins. After the tree: port window
+  72.6 ps, setup -169.4 ps, hold -78.3 ps (flow figures). Global route: no
+  overflow; setup -225.0 ps at the slow corner (TNS -145.5 ns) and hold
+  -32.4 ps at the fast one on global-route parasitics, whose clock
+  arrivals differ from the platform's estimate by 94 ps in the mean and put
+  the port window at 198.5 ps. Timing was not near met, so the pass was not
+  routed in detail; an extracted top must settle which clock estimate to
+  build the tree on.
 
 `signoff/pending` lists every open item with its figure and run.
 
@@ -73,16 +88,16 @@ needs a reason from a report, a review or a failing test.
 | Tile utilization | 50% at the start | 54.6% routed | runs/011 |
 | Tile SLVT share | at most 25% | 7.9% | scripts/vt_share.py on the database of runs/011 |
 | Top sign-off | SIGNOFF PASS | FAIL (third pass, whole run with --record) | runs/016 |
-| Top setup slack, slow corner, routed | at least 0 | -381.0 ps (1,769 endpoints) sign-off, third pass; -1017.5 ps flat into tile 7, third pass; -238.7 ps at global route (flow), fourth pass; -129.2 ps after the clock tree (flow), fifth pass | runs/016; runs/014; runs/017; runs/019 |
-| Top hold slack, routed | at least 0 | -66.3 ps (fast corner, 277 endpoints) sign-off, third pass; -51.8 ps at global route (flow), fourth pass; +1.5 ps after the clock tree (flow), fifth pass | runs/016; runs/017; runs/019 |
+| Top setup slack, slow corner, routed | at least 0 | -381.0 ps (1,769 endpoints) sign-off, third pass; -1017.5 ps flat into tile 7, third pass; -238.7 ps at global route (flow), fourth pass; -129.2 ps after the clock tree (flow), fifth pass; -225.0 ps at global route (flow), sixth pass | runs/016; runs/014; runs/017; runs/019; runs/020 |
+| Top hold slack, routed | at least 0 | -66.3 ps (fast corner, 277 endpoints) sign-off, third pass; -51.8 ps at global route (flow), fourth pass; +1.5 ps after the clock tree (flow), fifth pass; -32.4 ps at global route (flow, fast corner), sixth pass | runs/016; runs/017; runs/019; runs/020 |
 | Top slew and capacitance | at most 320 ps, 92.16 fF | 41 slew and 9 capacitance misses (third pass, sign-off, tile input pins not counted: up to 2.25 ns there); 3,481 at global route with every pin counted (fourth pass, flow) | runs/016; runs/017 |
-| Top clock port skew, slow corner | at most 41.7 ps | 88.9 ps (third pass, sign-off); port window 82.6 ps at global route (fourth pass, flow); 88.1 ps after the clock tree (fifth pass, flow) | runs/016; runs/017; runs/019 |
+| Top clock port skew, slow corner | at most 41.7 ps | 88.9 ps (third pass, sign-off); port window 82.6 ps at global route (fourth pass, flow); 88.1 ps after the clock tree (fifth pass, flow); 72.6 ps after the clock tree and 198.5 ps at global route (sixth pass, flow, two clock-wire estimates) | runs/016; runs/017; runs/019; runs/020 |
 | Tile port registers against the top's, slow corner | within 41.7 ps | 4,623 outside (tiles clocked 726 to 810 ps against a top mean of 739 ps) | scripts/port_skew.tcl, runs/014 |
 | Top static IR drop at the peak workload | at most 1.8% | 16.1% (VDD), 17.9% (VSS), third pass, sign-off; fourth pass's grid 3.9% and 6.4% in an own estimate with the second pass's powers; fifth pass's grid, estimate on its clock-tree database: median 1.5% and 1.6%, worst 4.4% and 6.0% | runs/016, fed at the bump map's points; runs/017; scripts/ir_estimate.tcl, runs/019 |
 | Top power at the peak workload | | 283.9 mW (tiles counted at 14.81 mW each) | runs/016, over the traffic window |
 | Top DRC and routing | clean | DRC 0 in the command's sample of 300 of 1,500 windows; 1 router violation (M3 spacing to VSS) | runs/016 |
 | Top LVS | clean | clean (third pass, after the strip ECO; the second pass had 2 shorts into tiles) | runs/016 (runs/013) |
-| Top global-route overflow | none | 0 (second, third and fourth pass); 303 (fifth pass) | runs/012, runs/014, runs/017; runs/019 |
+| Top global-route overflow | none | 0 (second, third and fourth pass); 303 (fifth pass); 0 (sixth pass) | runs/012, runs/014, runs/017; runs/019; runs/020 |
 | Top SLVT share | at most 25% | 4.0% (second pass), 2.5% (third pass) | scripts/vt_share.py, runs/013, runs/014 |
 | Top die | whole even bump pitches | 500 x 300 um (10 x 6) | runs/002 |
 | Idle to peak standard-cell power | at most 15% | 1.3% (3.06 against 227.4 mW; tiles 0.3%, top 2.6%) | scripts/power_ratio.py on the final databases of runs/011 and runs/013 |
