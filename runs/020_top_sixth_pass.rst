@@ -18,10 +18,11 @@ Changes and why
   and balanced on the platform's clock-wire figures (51 ohm/um), not on
   M5's (19 ohm/um). On the fifth pass's tree the M5 estimate showed the
   banks balanced, while the platform's figures put the input bank 57 ps
-  early and the output bank 77 ps late, as the third pass's sign-off run
-  found them (``runs/019``, ``runs/016``). On the tile's routed database the
-  registers' extracted clock arrivals spread over 30.1 ps, against 27.9 ps
-  with the platform's figures and 19.2 ps with M5's.
+  early and the output bank 77 ps late (``runs/019``). On the tile's routed
+  database the registers' extracted clock arrivals spread over 30.1 ps,
+  against 27.9 ps with the platform's figures and 19.2 ps with M5's. The
+  global route below did not bear this change out (see "The clock
+  estimates").
 - **SRAMs on their leaves.** A first clock-tree database of this pass still
   moved each SRAM one level up its branch. With the platform's figures that
   put one SRAM clock pin on a net of 114.4 fF, 468 ps of slew and 188.6 ps
@@ -189,16 +190,49 @@ the same figures and 3,420 setup endpoints at SS: 815 ``ir_vliw`` registers
 registers (-68.5 ps), and 1,289 SRAM address and write-data pins in
 groups of a few (-172.4 ps at worst).
 
-The clock estimates disagree. On the clock-tree database with the
-platform's clock-wire figures, clk's mean arrival is 828.6 ps and the port
-window 72.6 ps; on global-route parasitics (each clock wire on the layer
-that the router gave it, with that layer's resistance, 12 to 20 ohm/um on
-M4 to M7) the mean is 734.7 ps and the window 198.5 ps, and the tiles, set
-to the first estimate's mean, move against the registers. The tile's routed
-database favoured the platform's figures, but its clock wires are short;
-only an extracted top can settle which estimate the tree should be built
-on, and that needs a detailed route. The third pass's sign-off run is the
-only extracted top so far (port skew 88.9 ps).
+The clock estimates
+~~~~~~~~~~~~~~~~~~~
+
+On the clock-tree database with the platform's clock-wire figures, clk's
+mean arrival is 828.6 ps and the port window 72.6 ps; on global-route
+parasitics (each clock wire on the layer that the router gave it, with that
+layer's resistance, 12 to 20 ohm/um on M4 to M7) the mean is 734.7 ps and
+the window 198.5 ps, and the tiles, set to the first estimate's mean, move
+against the registers.
+
+Which one to trust was then measured on the tile, the one routed and
+extracted database at hand: its registers' clock arrivals at SS on the
+global-route database with global-route parasitics, against those of the
+final database with its extracted parasitics (2,136 registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Mean offset from extraction
+     - Standard deviation
+     - Spread (extraction 30.1 ps)
+   * - global-route parasitics
+     - +0.5 ps
+     - 1.3 ps
+     - 26.6 ps
+   * - the platform's clock-wire figures, placement
+     - -5.9 ps
+     - 3.5 ps
+     - 27.9 ps
+   * - M5's figures, placement
+     - -9.6 ps
+     - 3.1 ps
+     - 19.2 ps
+
+So global-route parasitics are the estimate to build and judge the top's
+tree on, and by them this pass's tree is worse than the fourth pass's,
+which was built on M5's figures (port window at global route 82.6 ps,
+``runs/017``). The third pass's sign-off run, the only extracted top so far,
+had a port skew of 88.9 ps on a tree built on M5's figures. The change to
+the platform's figures is kept in the flow only until a pass builds the
+tree on an estimate that matches global-route parasitics; its comment in
+``flow/alu_top/clock.tcl`` says so.
 
 A second build of the route stage (a copy of this clock-tree database, with
 slew repair moved ahead of global routing onto placement parasitics, an
@@ -209,9 +243,9 @@ route stage keeps the repair on global-route parasitics.
 Next
 ----
 
-- Route the top in detail from a database whose timing at global route is
-  near met, extract it, and measure which clock estimate matches; build and
-  balance the tree on that one.
+- Build the tree on an estimate that matches global-route parasitics (M5's
+  figures came closer at the top than the platform's), and balance the
+  gates and tiles again at global route, before detailed routing.
 - Lower the insertion delay: the inputs' derating grows with it, and the
   delay chains ahead of the shallow branches exist only to match the
   spine gate's branch.

@@ -1,15 +1,18 @@
 # Top clock trees
 
 # Estimate clock wires with the platform's clock-wire figures (51 ohm/um),
-# which the stage has read from setRC.tcl, not with M5's (19 ohm/um). The
-# tree builder balances on this estimate, and only the platform's figures
-# agree with extraction on long clock wires. With M5's, the fifth pass's
-# tree showed the input and output banks balanced (0.0 and +16.5 ps from the
-# mean at the slow corner), while the platform's figures put them 57 ps
-# early and 77 ps late, as the third pass's sign-off run found them (input
-# bank early, port skew 88.9 ps: runs/016, runs/019). On the tile's routed
-# database the registers' extracted arrivals spread over 30.1 ps against
-# 27.9 ps with the platform's figures and 19.2 ps with M5's.
+# which the stage has read from setRC.tcl, in place of M5's (19 ohm/um),
+# which the fifth pass used. On the fifth pass's tree M5's figures showed
+# the input and output banks balanced (0.0 and +16.5 ps from the mean at the
+# slow corner) and the platform's put them 57 ps early and 77 ps late
+# (runs/019). Neither matches extraction well. On the tile's routed
+# database, global-route parasitics gave the registers' extracted clock
+# arrivals to 0.5 ps on average (1.3 ps standard deviation), the platform's
+# figures to -5.9 ps (3.5 ps); on the sixth pass's top, global-route
+# parasitics put clk's mean 94 ps below this estimate and the port window
+# at 198.5 ps against 72.6 ps (runs/020). The tree is to be built and
+# balanced on an estimate that matches global-route parasitics; until a
+# pass has tried one, this is the sixth pass's setting.
 
 # Let the tree builder take the SRAMs as register sinks. As blocks they would
 # go on its macro tree with the tiles, whose insertion delay it balances, and

@@ -43,7 +43,8 @@ a GDS and a whole sign-off run:
   deck's width and spacing rules keep to a third of each layer for each net.
 - **Top, sixth pass** (`runs/020`), on the tile's final views, to global
   route only. Changes: the clock tree is built and balanced on the
-  platform's clock-wire estimate (M5's had hidden the banks' spread), the
+  platform's clock-wire estimate rather than M5's (which global route did
+  not bear out: see below), the
   SRAMs stay on their leaves, each gated branch is balanced to the mean,
   the route, ECO and final stages read parasitics before the constraints
   (so that the port budgets' reference register is chosen on wires, as
@@ -53,9 +54,11 @@ a GDS and a whole sign-off run:
   overflow; setup -225.0 ps at the slow corner (TNS -145.5 ns) and hold
   -32.4 ps at the fast one on global-route parasitics, whose clock
   arrivals differ from the platform's estimate by 94 ps in the mean and put
-  the port window at 198.5 ps. Timing was not near met, so the pass was not
-  routed in detail; an extracted top must settle which clock estimate to
-  build the tree on.
+  the port window at 198.5 ps. On the tile, global-route parasitics
+  matched the extracted clock arrivals to 0.5 ps on average, the platform's
+  estimate to -5.9 ps, so the next pass builds the top's tree on an
+  estimate that matches global-route parasitics. Timing was not near met,
+  so the pass was not routed in detail.
 
 `signoff/pending` lists every open item with its figure and run.
 
