@@ -225,6 +225,41 @@ final database with its extracted parasitics (2,136 registers):
      - 3.1 ps
      - 19.2 ps
 
+Port registers against clk's mean at SS on the global-route database with
+its global-route parasitics: 470 of 7,485 outside 41.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock branch
+     - Mean, least, most (ps)
+     - Outside
+   * - ``ir_clk``
+     - -24.6, -55.7, +4.9
+     - 60
+   * - ``in_clk``
+     - +21.8, +5.6, +39.7
+     - 0
+   * - ``u_cfg_regs.stage_clk``
+     - +26.4, -1.4, +51.6
+     - 145
+   * - ``out_clk``
+     - -13.7, -21.6, -2.6
+     - 0
+   * - ``co_clk``
+     - -0.1, -18.7, +54.2
+     - 40
+   * - free-running (``clk_regs``, 141 registers)
+     - +97.4, +71.8, +198.5
+     - 141
+   * - SRAM wrappers' branches (80 each)
+     - -55.2 and +39.6 (means), -85.1, +69.8
+     - 84
+
+The free-running branch sits behind the longest chain of the tree
+builder's delay buffers (20), whose cell delays keep their share while the
+wire delays shrink, so it moves late as a whole.
+
 So global-route parasitics are the estimate to build and judge the top's
 tree on, and by them this pass's tree is worse than the fourth pass's,
 which was built on M5's figures (port window at global route 82.6 ps,
