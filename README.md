@@ -44,8 +44,8 @@ a GDS and a whole sign-off run:
 - **Top, sixth pass** (`runs/020`), on the tile's final views, to global
   route only. Changes: the clock tree is built and balanced on the
   platform's clock-wire estimate rather than M5's (which global route did
-  not bear out: see below), the
-  SRAMs stay on their leaves, each gated branch is balanced to the mean,
+  not bear out: see below), the SRAMs stay on their leaves, each gated
+  branch is balanced to the mean,
   the route, ECO and final stages read parasitics before the constraints
   (so that the port budgets' reference register is chosen on wires, as
   sign-off chooses it), and the BIST results' bound outside BIST mode
