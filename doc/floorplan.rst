@@ -109,7 +109,11 @@ Top
 Macro k of memory 0 (MY, pins east) and macro k of memory 1 (R0, pins west)
 face each other across a 20 um gap that holds the merge and IR registers of
 their bits. Soft blockages keep logic out of the narrow channels between the
-backs of neighbouring pairs.
+backs of neighbouring pairs. Stage 3's header and action data have one copy
+for each tile column (``g_column[c]`` in the RTL), which placement puts beside
+the column's two tiles: a single register for each bit, driving all eight
+tiles across the spine, took 933 ps from ``ir_adata[235]`` to tile 7 on the
+sixth pass's global route (``runs/020``).
 
 Spine height
 ~~~~~~~~~~~~

@@ -57,8 +57,8 @@ Pipeline
      - SRAM address (inside the macros), header and action data
      - match address to ten macros
    * - 3 IR
-     - top, beside the SRAM pairs
-     - merged VLIW word, header and action data
+     - top, beside the SRAM pairs; header and action data beside each tile column
+     - merged VLIW word; header and action data, one copy for each tile column
      - SRAM read, priority merge
    * - 4 T1
      - tile

@@ -80,8 +80,8 @@ module alu_top
   logic [HDR_BITS-1:0] rd_header;
   logic [ADATA_BITS-1:0] rd_adata;
   logic [1:0] rd_hit;
-  logic [HDR_BITS-1:0] ir_header;
-  logic [ADATA_BITS-1:0] ir_adata;
+  logic [HDR_BITS-1:0] ir_header [TILES/2];
+  logic [ADATA_BITS-1:0] ir_adata [TILES/2];
   logic [VLIW_BITS-1:0] ir_vliw;
   logic [VLIW_BITS-1:0] merged;
   logic [HDR_BITS-1:0] result;
@@ -279,9 +279,28 @@ module alu_top
   end
 
   always_ff @(posedge ir_clk) begin
-    ir_header <= rd_header;
-    ir_adata <= rd_adata;
     ir_vliw <= merged;
+  end
+
+  // Stage 3, header and action data: one copy for each tile column, beside
+  // it, so that the path into T1 runs from the spine to the two tiles of
+  // one column only. A single register for each bit drove all eight tiles'
+  // pins across the spine's length: 933 ps from ir_adata[235] to
+  // g_tile[7].u_tile/in_adata[235] at the slow corner on the sixth pass's
+  // global route (setup -225.0 ps), against the T1 stage's reach of 250 um.
+  // Keep each copy, so that synthesis does not merge them.
+  for (genvar c = 0; c < TILES / 2; c++) begin : g_column
+    logic [HDR_BITS-1:0] header;
+    logic [ADATA_BITS-1:0] adata;
+
+    (* keep *)
+    always_ff @(posedge ir_clk) begin
+      header <= rd_header;
+      adata <= rd_adata;
+    end
+
+    assign ir_header[c] = header;
+    assign ir_adata[c] = adata;
   end
 
   // Tiles, stages 4 to 6
@@ -302,14 +321,14 @@ module alu_top
 
     // Rotate the containers to the tile's position
     for (genvar k = 0; k < SOURCE_REACH; k++) begin : g_window
-      assign window[CONT_BITS*k +: CONT_BITS] = ir_header[CONT_BITS*((ALUS_PER_TILE*t + k) % CONTAINERS) +: CONT_BITS];
+      assign window[CONT_BITS*k +: CONT_BITS] = ir_header[t / 2][CONT_BITS*((ALUS_PER_TILE*t + k) % CONTAINERS) +: CONT_BITS];
     end
 
     alu_tile u_tile (
       .clk(clk),
       .clk_en(clk_en),
       .in_cont(window),
-      .in_adata(ir_adata),
+      .in_adata(ir_adata[t / 2]),
       .in_instr(ir_vliw[TILE_INSTR_BITS*t +: TILE_INSTR_BITS]),
       .out_result(result[TILE_RESULT_BITS*t +: TILE_RESULT_BITS]),
       .scan_en(scan_en),
