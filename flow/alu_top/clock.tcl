@@ -1,18 +1,20 @@
 # Top clock trees
 
-# Estimate clock wires with the platform's clock-wire figures (51 ohm/um),
-# which the stage has read from setRC.tcl, in place of M5's (19 ohm/um),
-# which the fifth pass used. On the fifth pass's tree M5's figures showed
-# the input and output banks balanced (0.0 and +16.5 ps from the mean at the
-# slow corner) and the platform's put them 57 ps early and 77 ps late
-# (runs/019). Neither matches extraction well. On the tile's routed
-# database, global-route parasitics gave the registers' extracted clock
-# arrivals to 0.5 ps on average (1.3 ps standard deviation), the platform's
-# figures to -5.9 ps (3.5 ps); on the sixth pass's top, global-route
-# parasitics put clk's mean 94 ps below this estimate and the port window
-# at 198.5 ps against 72.6 ps (runs/020). The tree is to be built and
-# balanced on an estimate that matches global-route parasitics; until a
-# pass has tried one, this is the sixth pass's setting.
+# Estimate clock wires on M5 (19 ohm/um) rather than with the platform's
+# clock-wire figures (51 ohm/um), which the stage has read from setRC.tcl.
+# The global router puts the top's clock wires on M4 to M7, at 12 to
+# 20 ohm/um. The sixth pass built and balanced its tree on the platform's
+# figures: on its global route, with global-route parasitics, clk's mean
+# arrival came 94 ps below that estimate's and the port window grew from
+# 72.6 ps to 198.5 ps, the free-running branch 97 ps late behind the 20
+# delay buffers that the builder had put ahead of it (runs/020). The fourth
+# pass, built on M5, had a port window of 82.6 ps at global route
+# (runs/017). On the tile's routed database global-route parasitics gave
+# the registers' extracted clock arrivals to 0.5 ps on average (standard
+# deviation 1.3 ps), so the route stage balances the branches and the tiles
+# again on them (clock_balance.tcl).
+set_wire_rc -clock -layer $clock_wire_layer
+source flow/alu_top/clock_balance.tcl
 
 # Let the tree builder take the SRAMs as register sinks. As blocks they would
 # go on its macro tree with the tiles, whose insertion delay it balances, and
@@ -43,37 +45,6 @@ $sram setType BLOCK
 # 80.9 ps at its address that hold repair could not mend and its mismatch
 # registers 132.7 ps after the mean (this pass's first clock-tree database).
 # Their inputs' 50 ps of hold is left to hold repair.
-
-proc clock_gate_above {net} {
-  # Walk up the clock net's drivers to the port; return the first clock gate
-  set seen 0
-  while {$net ne "NULL" && $seen < 200} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set input ""
-    foreach term [$inst getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        set input $term
-        break
-      }
-    }
-    if {$input eq ""} {
-      return ""
-    }
-    set net [$input getNet]
-    incr seen
-  }
-  if {$net ne "NULL"} {
-    error "clock: no clock port found above 200 levels of the clock net"
-  }
-  return ""
-}
 
 # Balance the gated branches' port registers to the mean arrival
 # The tree builder balances the branches under the clock gates against the
@@ -231,10 +202,6 @@ set axi_delay_buffer BUFx4
 set axi_balance_ps 10.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc mean_clock_arrival_ps {clock} {
-  set values [dict values [register_clock_arrivals $clock SS]]
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
-}
 set core_mean [mean_clock_arrival_ps clk]
 set axi_mean [mean_clock_arrival_ps axi_clk]
 set delay_buffer [cell_name $axi_delay_buffer $clock_vt]
@@ -382,41 +349,6 @@ estimate_parasitics -placement
 # buffer at a time, and each buffer passed is removed; an early tile gets a
 # buffer ahead of its pin.
 set tile_window_ps 15.0
-proc tile_view_latency_ps {lib_file} {
-  set channel [open $lib_file]
-  set text [read $channel]
-  close $channel
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    # The first rising value after the arc's type
-    set at [string first "timing_type : $type;" $text]
-    if {$at < 0 || ![regexp {cell_rise\(scalar\)\s*.\s*values\("([0-9.eE+-]+)"\)} [string range $text $at end] -> value]} {
-      error "clock: no $type in $lib_file"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-proc pin_clock_arrival_ps {pin_name clock corner} {
-  sta::worst_slack_cmd max
-  set pin [sta::find_pin $pin_name]
-  set times {}
-  set vertex [lindex [$pin vertices] 0]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp "^\\S+ $corner \\S+ $clock " [$path tag]]} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {[llength $times] == 0} {
-    error "clock: no $clock arrival at $pin_name"
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e12}]
-}
 # Give every tile a leaf buffer of its own. The tree builder clusters the
 # tiles' clock pins: in the third pass one leaf buffer drove three tiles
 # through 67 fF of wire, which reached a tile's pin with 300 ps of slew and

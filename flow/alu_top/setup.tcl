@@ -136,14 +136,16 @@ set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # Stage inputs beyond the common ones
 set stage_inputs [dict create floorplan [list flow/alu_top/ir_feeds.tcl] \
-  route [list flow/alu_top/tile_strips.tcl] eco [list flow/alu_top/tile_strips.tcl]]
+  cts [list flow/alu_top/clock_balance.tcl] \
+  route [list flow/alu_top/tile_strips.tcl flow/alu_top/clock_balance.tcl] eco [list flow/alu_top/tile_strips.tcl]]
 
 # Buffer of every port that meets logic directly, set ahead of the tree
 set port_buffer BUFx2
 
 # Clock trees, from the first Vt. The tiles are sinks whose insertion delay
 # the tree builder reads from their views. The SRAMs are
-# taken as register sinks.
+# taken as register sinks. The tree is built and balanced with clock wires
+# estimated on clock_wire_layer, then balanced again at global route.
 set clock_vt [lindex $vt_flavours 0]
 set clock_root_buffer BUFx12
 set clock_buffers {BUFx4 BUFx8 BUFx12}
