@@ -49,7 +49,29 @@ set repair_hold_at_global_route 1
 # where global-route parasitics had 524 (runs/017). The wire-length limit
 # at placement (setup.tcl) leaves slew repair here few nets.
 set repair_parasitics global_routing
-set hold_repair_options {-max_buffer_percent 0.3}
+# Hold repair at global route may place up to 1% of the instances as
+# buffers. At 0.3% the sixth pass's repair stopped at its limit of 250
+# (RSZ-0060) with -23.3 ps left at the fast corner, still gaining (-92.1 ps
+# before it, runs/020).
+set hold_repair_options {-max_buffer_percent 1.0}
+
+# Balance the clock branches and the tiles again on the first global
+# route's parasitics (clock_balance.tcl), in up to three rounds with a
+# window of 12 ps, half a delay buffer's step; then read the constraints
+# again, so that the port budgets' reference register is the one nearest
+# the mean arrival on these parasitics. The tree stage balanced them on a
+# placement estimate of the clock wires; the sixth pass's global route
+# showed the free-running branch 97 ps late and the SRAM branches 55 ps
+# early and 40 ps late against that estimate (runs/020).
+source flow/alu_top/clock_balance.tcl
+source flow/alu_top/route_clock_balance.tcl
+proc after_global_route {} {
+  balance_at_global_route 3 12.0
+  read_sdc $::sdc_file
+  estimate_parasitics -global_routing
+  report_clock_arrivals $::repair_corners $::reports/5_clock_tree_balanced.txt
+  puts "route: after the clock balance [string trim [exec cat $::reports/5_clock_tree_balanced.txt]]"
+}
 
 # Take out the hold delay cells that paths with a setup miss don't need.
 # Hold repair after the tree works on both corners at once, and on the

@@ -60,6 +60,11 @@ if {[file exists flow/$block/route.tcl]} {
 }
 pin_access
 global_route {*}$global_route_options -congestion_report_file $reports/5_congestion.rpt -verbose
+# A level's own step on the first global route (after_global_route in its
+# route.tcl), such as the top's clock balance on global-route parasitics
+if {[llength [info procs after_global_route]]} {
+  after_global_route
+}
 
 # Repair slew and capacitance, then setup and hold, on global-route
 # parasitics, legalize, and route globally again from the start. The

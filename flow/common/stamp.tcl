@@ -19,7 +19,7 @@ set inputs [dict create \
   cts [list $build_dir/3_place.odb flow/common/cts.tcl flow/common/corners.tcl flow/$block/clock.tcl \
     $sdc_file {*}[concat {*}[dict values $macro_libs]]] \
   route [list $build_dir/4_cts.odb flow/common/route.tcl flow/common/corners.tcl $sdc_file \
-    {*}[glob -nocomplain flow/$block/route.tcl flow/$block/parasitics.tcl] \
+    {*}[glob -nocomplain flow/$block/route.tcl flow/$block/route_*.tcl flow/$block/parasitics.tcl] \
     {*}[concat {*}[dict values $macro_libs]]] \
   eco [list $build_dir/5_route.odb $build_dir/5_route.spef flow/common/eco.tcl flow/common/corners.tcl $sdc_file \
     {*}[glob -nocomplain flow/$block/eco.tcl flow/$block/parasitics.tcl] \

@@ -1,0 +1,282 @@
+# Top: clock branches and tiles balanced again at global route
+# Sourced by the route stage (route.tcl), after the procedures that the
+# clock-tree stage shares (clock_balance.tcl)
+
+# Balance the branches and the tiles on global-route parasitics
+# The tree is built and first balanced on a wire estimate (clock.tcl). Here
+# each branch of clk is measured again at the slow corner on the first
+# global route: the registers below each clock gate, the free-running
+# registers below the builder's register tree (net clk_regs), and each
+# tile's registers (its clock pin's arrival plus its view's clock-tree
+# path), against the mean of all of clk's registers; and axi_clk's registers
+# against the same mean. A late branch's head moves up the chain of
+# one-sink buffers above it to the level whose measured delay best matches
+# its offset (a clock gate on a shared driver moves to the driver's input
+# net, if that leaves less than half the offset either way); an early branch
+# gets delay buffers ahead of its head, one for each step of delay. The
+# changed nets are routed again incrementally and the branches measured
+# again, for a few rounds.
+set gr_delay_step_ps 24.0
+
+proc gr_register_groups {arrivals} {
+  # Dict of group name and list of offsets in ps from the mean: each clock
+  # gate, and "free" for the registers without a gate. The tiles are left
+  # out: they are measured at their clock pins.
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set groups [dict create]
+  set gate_of_net [dict create]
+  dict for {pin_name arrival} $arrivals {
+    set iterm [$::block_db findITerm [string map {\\ ""} $pin_name]]
+    if {$iterm eq "NULL"} {
+      set iterm [$::block_db findITerm [string map {[ \\[ ] \\]} [string map {\\ ""} $pin_name]]]
+    }
+    if {$iterm eq "NULL"} {
+      error "clock: no pin $pin_name in the database"
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq $::tile_master} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {![dict exists $gate_of_net [$net getId]]} {
+      set gate [clock_gate_above $net]
+      dict set gate_of_net [$net getId] [expr {$gate eq "" ? "free" : $gate}]
+    }
+    dict lappend groups [dict get $gate_of_net [$net getId]] [expr {($arrival - $mean) * 1e12}]
+  }
+  return [list [expr {$mean * 1e12}] $groups]
+}
+
+proc gr_chain_levels {iterm clock} {
+  # Levels of one-sink buffers above a clock input pin: list of {buffer
+  # count, delay in ps that passing them saves}. Passing k buffers connects
+  # the pin to the net of the buffer above them, whose wire to the pin stays,
+  # so the saving is counted from the input of the k-th buffer up to the
+  # output of the first, not to the pin.
+  set levels {}
+  set net [$iterm getNet]
+  set first_output ""
+  for {set k 1} {$k <= 40} {incr k} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 ||
+        ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    if {$first_output eq ""} {
+      set first_output [pin_clock_arrival_ps [gr_pin_name $driver] $clock SS]
+    }
+    set input [[$driver getInst] findITerm A]
+    lappend levels [list $k [expr {$first_output - [pin_clock_arrival_ps [gr_pin_name $input] $clock SS]}]]
+    set net [$input getNet]
+  }
+  return $levels
+}
+
+proc gr_pin_name {iterm} {
+  return "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc gr_move_up {iterm count} {
+  # Connect the pin above count one-sink buffers, and remove them
+  for {set k 0} {$k < $count} {incr k} {
+    set net [$iterm getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    set upper [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+proc gr_move_to_leaf_input {iterm clock} {
+  # A head on a shared driver: the driver's cell delay, which moving the pin
+  # onto the driver's input net saves, and that net
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  set input [[$driver getInst] findITerm A]
+  return [list [expr {[pin_clock_arrival_ps [gr_pin_name $driver] $clock SS] - [pin_clock_arrival_ps [gr_pin_name $input] $clock SS]}] [$input getNet]]
+}
+
+proc gr_delay {iterm count tag} {
+  # Count delay buffers in series ahead of the pin, beside it: beside the
+  # pin's cell, or outside a block's edge for a block's pin
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+  if {[[$inst getMaster] isBlock]} {
+    set inst_box [$inst getBBox]
+    set y [expr {[$inst getOrient] eq "R0" ? [$inst_box yMin] / double($::dbu) - 1.5 : [$inst_box yMax] / double($::dbu) + 1.5}]
+  }
+  for {set k 0} {$k < $count} {incr k} {
+    set net [$iterm getNet]
+    insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins [gr_pin_name $iterm]] \
+      -buffer_cell $::gr_delay_buffer -location [list $x $y] \
+      -buffer_name gr_clock_delay_${tag}_$k -net_name gr_clock_delay_net_${tag}_$k
+    estimate_parasitics -placement
+  }
+}
+
+proc gr_plan {iterm offset clock window} {
+  # One branch's move for its offset (ps), from the present timing: a list
+  # of the kind (up, leaf, delay or stay), its count and the offset expected
+  # after it; empty within the window
+  if {abs($offset) <= $window} {
+    return ""
+  }
+  if {$offset > 0} {
+    set best 0
+    set best_left $offset
+    foreach level [gr_chain_levels $iterm $clock] {
+      lassign $level count delay
+      if {abs($offset - $delay) < abs($best_left)} {
+        set best $count
+        set best_left [expr {$offset - $delay}]
+      }
+    }
+    if {$best > 0} {
+      return [list up $best $best_left]
+    }
+    # Only a clock gate moves onto a shared driver's input net. A tile so
+    # moved, on a test database of the sixth pass, went from +52.9 to
+    # +76.6 ps (the upper net's wire to its pin is long) and made the
+    # branches on that net later too.
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf [gr_move_to_leaf_input $iterm $clock]
+      if {$leaf ne "" && [lindex $leaf 0] < 1.5 * $offset} {
+        return [list leaf 1 [expr {$offset - [lindex $leaf 0]}]]
+      }
+    }
+    return [list stay 0 $offset]
+  }
+  set count [expr {int(round(-$offset / $::gr_delay_step_ps))}]
+  if {$count == 0} {
+    return ""
+  }
+  return [list delay $count [expr {$offset + $count * $::gr_delay_step_ps}]]
+}
+
+proc gr_apply {iterm plan clock tag} {
+  lassign $plan kind count expected
+  switch $kind {
+    up {
+      gr_move_up $iterm $count
+      estimate_parasitics -placement
+      return [format "up %d buffers (%+.1f ps expected)" $count $expected]
+    }
+    leaf {
+      set leaf [[[$iterm getNet] getFirstOutput] getInst]
+      set upper [[$leaf findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $upper
+      estimate_parasitics -placement
+      return [format "onto its leaf's input net (%+.1f ps expected)" $expected]
+    }
+    delay {
+      gr_delay $iterm $count $tag
+      return [format "%d delay buffers (%+.1f ps expected)" $count $expected]
+    }
+    stay {
+      return "stays late: no move brings it nearer"
+    }
+  }
+  return ""
+}
+
+proc balance_at_global_route {rounds window} {
+  set ::block_db [ord::get_db_block]
+  set ::dbu [$::block_db getDbUnitsPerMicron]
+  set ::gr_delay_buffer [cell_name BUFx4 $::clock_vt]
+  set tile_latency [tile_view_latency_ps $::tile_views/alu_tile_SS.lib]
+  for {set round 0} {$round <= $rounds} {incr round} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    lassign [gr_register_groups [register_clock_arrivals clk SS]] mean groups
+    # Heads and offsets of every branch
+    set heads {}
+    dict for {group offsets} $groups {
+      set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      if {$group eq "free"} {
+        set regs_net [$::block_db findNet clk_regs]
+        if {$regs_net eq "NULL"} {
+          puts [format "clock: global route, round %d, %d free-running registers at %+.1f ps, no register tree clk_regs to move" \
+            $round [llength $offsets] $offset]
+          continue
+        }
+        set head [[[$regs_net getFirstOutput] getInst] findITerm A]
+      } else {
+        set head [[$::block_db findInst $group] findITerm CLK]
+      }
+      lappend heads [list $group $head $offset [llength $offsets] clk]
+    }
+    foreach inst [$::block_db getInsts] {
+      if {[[$inst getMaster] getName] eq $::tile_master} {
+        set pin [$inst findITerm clk]
+        set offset [expr {[pin_clock_arrival_ps [gr_pin_name $pin] clk SS] + $tile_latency - $mean}]
+        lappend heads [list [$inst getName] $pin $offset 1 clk]
+      }
+    }
+    set axi_values [dict values [register_clock_arrivals axi_clk SS]]
+    if {[llength $axi_values]} {
+      set axi_offset [expr {[tcl::mathop::+ {*}$axi_values] / [llength $axi_values] * 1e12 - $mean}]
+      # The first sink below the port's chain of one-sink delay buffers
+      set net [[$::block_db findBTerm axi_clk] getNet]
+      set head ""
+      for {set k 0} {$k < 200} {incr k} {
+        set sinks {}
+        foreach term [$net getITerms] {
+          if {[$term isInputSignal]} {
+            lappend sinks $term
+          }
+        }
+        if {[llength $sinks] != 1} {
+          break
+        }
+        set head [lindex $sinks 0]
+        set inst [$head getInst]
+        if {![string match axi_clk_delay* [$inst getName]]} {
+          break
+        }
+        set net [[$inst findITerm Y] getNet]
+      }
+      if {$head ne ""} {
+        lappend heads [list axi_clk $head $axi_offset [llength $axi_values] axi_clk]
+      }
+    }
+    # Plan every move on this round's timing, then make them
+    set plans {}
+    foreach entry $heads {
+      lassign $entry name head offset count clock
+      lappend plans [expr {$round < $rounds ? [gr_plan $head $offset $clock $window] : ""}]
+    }
+    set moves 0
+    if {$round < $rounds} {
+      global_route -start_incremental
+    }
+    foreach entry $heads plan $plans {
+      lassign $entry name head offset count clock
+      set did ""
+      if {$plan ne ""} {
+        set did [gr_apply $head $plan $clock ${round}_[incr ::gr_tag]]
+        if {[lindex $plan 0] ne "stay"} {
+          incr moves
+        }
+      }
+      puts [format "clock: global route, round %d, %s (%d registers) at %+.1f ps from clk's mean of %.1f ps at SS%s" \
+        $round $name $count $offset $mean [expr {$did eq "" ? "" : "; $did"}]]
+    }
+    if {$round == $rounds} {
+      break
+    }
+    detailed_placement {*}$::legalize_options
+    global_route -end_incremental
+    if {$moves == 0} {
+      break
+    }
+  }
+}
+set gr_tag 0

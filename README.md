@@ -73,6 +73,16 @@ routed top the gate's enable meets with +46.0 ps (SS, extracted). Coverage
 mutants. Any later RTL change
 needs a reason from a report, a review or a failing test.
 
+RTL changes after the freeze, each with the report that asked for it:
+
+- Commit 7ab79ba: stage 3's header and action data have one copy for each
+  tile column (`g_column[c]`), placed beside the column's two tiles. The
+  sixth pass's global route (`runs/020`) measured 933 ps from `ir_adata[235]`
+  to `g_tile[7].u_tile/in_adata[235]` at the slow corner, setup -225.0 ps,
+  since one register for each bit drove all eight tiles across the spine.
+  The top's function checks (lock, design, bench, coverage, mutants) pass
+  on it, with the same one surviving mutant as before.
+
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 1 header per cycle | 1.0 | bench `workload`, commit aa4e054 |
