@@ -187,6 +187,95 @@ proc gr_apply {iterm plan clock tag} {
   return ""
 }
 
+proc gr_tiles_below {net} {
+  # The tiles that a clock net reaches through buffers, or "" if it also
+  # reaches anything else
+  set tiles {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq $::tile_master} {
+        lappend tiles [$inst getName]
+      } elseif {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        return ""
+      }
+    }
+  }
+  return $tiles
+}
+
+proc gr_shared_tile_moves {heads plans window} {
+  # For each tile that stays late because its driver has other sinks: if
+  # every sink below that driver's input net, through buffers, is a tile
+  # that is late too, plan a move up the chain above the driver for the
+  # least late of them, and let the others wait for it. Two levels up at
+  # most.
+  set offsets [dict create]
+  foreach entry $heads plan $plans {
+    dict set offsets [lindex $entry 0] [list [lindex $entry 2] [lindex $plan 0]]
+  }
+  set new_heads $heads
+  set new_plans $plans
+  set taken [dict create]
+  foreach entry $heads plan $plans {
+    lassign $entry name head offset count clock
+    if {[lindex $plan 0] ne "stay" || ![dict exists $offsets $name] ||
+        [[[$head getInst] getMaster] getName] ne $::tile_master || [dict exists $taken $name]} {
+      continue
+    }
+    set pin $head
+    for {set level 0} {$level < 2} {incr level} {
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set pin [[$driver getInst] findITerm A]
+      set tiles [gr_tiles_below [$pin getNet]]
+      if {$tiles eq ""} {
+        break
+      }
+      set least ""
+      foreach tile $tiles {
+        set key [expr {[dict exists $offsets $tile] ? $tile : [string map {\\ ""} $tile]}]
+        if {![dict exists $offsets $key]} {
+          set least ""
+          break
+        }
+        lassign [dict get $offsets $key] tile_offset tile_plan
+        if {$tile_plan ne "stay" || $tile_offset <= $window} {
+          set least ""
+          break
+        }
+        if {$least eq "" || $tile_offset < $least} {
+          set least $tile_offset
+        }
+      }
+      if {$least eq ""} {
+        break
+      }
+      set plan [gr_plan $pin $least $clock $window]
+      if {[lindex $plan 0] eq "up"} {
+        foreach tile $tiles {
+          dict set taken $tile 1
+        }
+        lappend new_heads [list "[join $tiles {, }] (shared driver [[$driver getInst] getName])" $pin $least [llength $tiles] $clock]
+        lappend new_plans $plan
+        break
+      }
+    }
+  }
+  return [list $new_heads $new_plans]
+}
+
 proc balance_at_global_route {rounds window} {
   set ::block_db [ord::get_db_block]
   set ::dbu [$::block_db getDbUnitsPerMicron]
@@ -252,6 +341,11 @@ proc balance_at_global_route {rounds window} {
     foreach entry $heads {
       lassign $entry name head offset count clock
       lappend plans [expr {$round < $rounds ? [gr_plan $head $offset $clock $window] : ""}]
+    }
+    # Late tiles that share a driver move up together, by the least late
+    # one's offset
+    if {$round < $rounds} {
+      lassign [gr_shared_tile_moves $heads $plans $window] heads plans
     }
     set moves 0
     if {$round < $rounds} {
