@@ -59,6 +59,18 @@ a GDS and a whole sign-off run:
   estimate to -5.9 ps, so the next pass builds the top's tree on an
   estimate that matches global-route parasitics. Timing was not near met,
   so the pass was not routed in detail.
+- **Top, seventh pass** (`runs/021`, RTL 7ab79ba, flow 9d01b17): stage 3's
+  header and action data copied for each tile column, the tree built on
+  M5's estimate, and the clock branches, tiles and axi_clk balanced again
+  on the first global route's parasitics. At global route (flow figures):
+  no overflow, setup -152.3 ps at the slow corner (TNS -76.0 ns, against
+  -145.5 ns), hold -75.0 ps at the fast corner, port window 125.0 ps. The
+  tile input pins and `ir_vliw` no longer miss; what misses is the single
+  BIST mode register's fan-out to the SRAMs' write data, AXI and input
+  paths through two HB4xp67 hold cells, and SRAM inputs' hold behind
+  clock leaves of up to 519 ps of slew. The detailed route was let go on
+  so that the rebuilt grid reaches a sign-off IR run; it had not ended
+  when this was written.
 
 `signoff/pending` lists every open item with its figure and run.
 
@@ -101,16 +113,16 @@ RTL changes after the freeze, each with the report that asked for it:
 | Tile utilization | 50% at the start | 54.6% routed | runs/011 |
 | Tile SLVT share | at most 25% | 7.9% | scripts/vt_share.py on the database of runs/011 |
 | Top sign-off | SIGNOFF PASS | FAIL (third pass, whole run with --record) | runs/016 |
-| Top setup slack, slow corner, routed | at least 0 | -381.0 ps (1,769 endpoints) sign-off, third pass; -1017.5 ps flat into tile 7, third pass; -238.7 ps at global route (flow), fourth pass; -129.2 ps after the clock tree (flow), fifth pass; -225.0 ps at global route (flow), sixth pass | runs/016; runs/014; runs/017; runs/019; runs/020 |
-| Top hold slack, routed | at least 0 | -66.3 ps (fast corner, 277 endpoints) sign-off, third pass; -51.8 ps at global route (flow), fourth pass; +1.5 ps after the clock tree (flow), fifth pass; -32.4 ps at global route (flow, fast corner), sixth pass | runs/016; runs/017; runs/019; runs/020 |
-| Top slew and capacitance | at most 320 ps, 92.16 fF | 41 slew and 9 capacitance misses (third pass, sign-off, tile input pins not counted: up to 2.25 ns there); 3,481 at global route with every pin counted (fourth pass, flow) | runs/016; runs/017 |
-| Top clock port skew, slow corner | at most 41.7 ps | 88.9 ps (third pass, sign-off); port window 82.6 ps at global route (fourth pass, flow); 88.1 ps after the clock tree (fifth pass, flow); 72.6 ps after the clock tree and 198.5 ps at global route (sixth pass, flow, two clock-wire estimates) | runs/016; runs/017; runs/019; runs/020 |
+| Top setup slack, slow corner, routed | at least 0 | -381.0 ps (1,769 endpoints) sign-off, third pass; -1017.5 ps flat into tile 7, third pass; -238.7 ps at global route (flow), fourth pass; -129.2 ps after the clock tree (flow), fifth pass; -225.0 ps at global route (flow), sixth pass; -152.3 ps at global route (flow), seventh pass | runs/016; runs/014; runs/017; runs/019; runs/020; runs/021 |
+| Top hold slack, routed | at least 0 | -66.3 ps (fast corner, 277 endpoints) sign-off, third pass; -51.8 ps at global route (flow), fourth pass; +1.5 ps after the clock tree (flow), fifth pass; -32.4 ps at global route (flow, fast corner), sixth pass; -75.0 ps at global route (flow, fast corner), seventh pass | runs/016; runs/017; runs/019; runs/020; runs/021 |
+| Top slew and capacitance | at most 320 ps, 92.16 fF | 41 slew and 9 capacitance misses (third pass, sign-off, tile input pins not counted: up to 2.25 ns there); 3,481 at global route with every pin counted (fourth pass, flow); 26 at global route after repair, worst a clock pin at 519.1 ps (seventh pass, flow) | runs/016; runs/017; runs/021 |
+| Top clock port skew, slow corner | at most 41.7 ps | 88.9 ps (third pass, sign-off); port window 82.6 ps at global route (fourth pass, flow); 88.1 ps after the clock tree (fifth pass, flow); 72.6 ps after the clock tree and 198.5 ps at global route (sixth pass, flow, two clock-wire estimates); 125.0 ps at global route after the balance there (seventh pass, flow) | runs/016; runs/017; runs/019; runs/020; runs/021 |
 | Tile port registers against the top's, slow corner | within 41.7 ps | 4,623 outside (tiles clocked 726 to 810 ps against a top mean of 739 ps) | scripts/port_skew.tcl, runs/014 |
 | Top static IR drop at the peak workload | at most 1.8% | 16.1% (VDD), 17.9% (VSS), third pass, sign-off; fourth pass's grid 3.9% and 6.4% in an own estimate with the second pass's powers; fifth pass's grid, estimate on its clock-tree database: median 1.5% and 1.6%, worst 4.4% and 6.0% | runs/016, fed at the bump map's points; runs/017; scripts/ir_estimate.tcl, runs/019 |
 | Top power at the peak workload | | 283.9 mW (tiles counted at 14.81 mW each) | runs/016, over the traffic window |
 | Top DRC and routing | clean | DRC 0 in the command's sample of 300 of 1,500 windows; 1 router violation (M3 spacing to VSS) | runs/016 |
 | Top LVS | clean | clean (third pass, after the strip ECO; the second pass had 2 shorts into tiles) | runs/016 (runs/013) |
-| Top global-route overflow | none | 0 (second, third and fourth pass); 303 (fifth pass); 0 (sixth pass) | runs/012, runs/014, runs/017; runs/019; runs/020 |
+| Top global-route overflow | none | 0 (second, third and fourth pass); 303 (fifth pass); 0 (sixth and seventh pass) | runs/012, runs/014, runs/017; runs/019; runs/020, runs/021 |
 | Top SLVT share | at most 25% | 4.0% (second pass), 2.5% (third pass) | scripts/vt_share.py, runs/013, runs/014 |
 | Top die | whole even bump pitches | 500 x 300 um (10 x 6) | runs/002 |
 | Idle to peak standard-cell power | at most 15% | 1.3% (3.06 against 227.4 mW; tiles 0.3%, top 2.6%) | scripts/power_ratio.py on the final databases of runs/011 and runs/013 |
