@@ -96,6 +96,7 @@ module alu_top
   logic [VLIW_BITS-1:0] staging;
   logic [VLIW_BITS-1:0] write_data;
   logic mbist_active;
+  logic [IMEM_MACROS-1:0] mbist_active_pair;
   logic mbist_busy;
   logic mbist_result_done;
   logic mbist_result_fail;
@@ -242,8 +243,12 @@ module alu_top
     rd_adata <= in_adata;
   end
 
-  // Select the write data once for both memories
-  assign write_data = mbist_active ? {VLIW_BITS{bist_write_data}} : staging;
+  // Select the write data once for both memories, with each SRAM pair's
+  // copy of the BIST mode
+  for (genvar k = 0; k < IMEM_MACROS; k++) begin : g_write_data
+    assign write_data[MACRO_BITS*k +: MACRO_BITS] =
+      mbist_active_pair[k] ? {MACRO_BITS{bist_write_data}} : staging[MACRO_BITS*k +: MACRO_BITS];
+  end
 
   // Instruction memories
   for (genvar m = 0; m < 2; m++) begin : g_imem
@@ -258,6 +263,7 @@ module alu_top
       .write_data(write_data),
       .read_data(read_data[m]),
       .bist_mode(mbist_active),
+      .bist_mode_macro(mbist_active_pair),
       .bist_chip_enable(bist_chip_enable),
       .bist_write_enable(bist_write_enable),
       .bist_address(bist_address),
@@ -418,6 +424,7 @@ module alu_top
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail),
     .active(mbist_active),
+    .active_pair(mbist_active_pair),
     .busy(mbist_busy),
     .done(mbist_result_done),
     .fail(mbist_result_fail),

@@ -11,6 +11,7 @@ module mbist_ctrl
   output logic mbist_done,
   output logic mbist_fail,
   output logic active,
+  output logic [IMEM_MACROS-1:0] active_pair,
   output logic busy,
   output logic done,
   output logic fail,
@@ -54,6 +55,23 @@ module mbist_ctrl
   always_ff @(posedge clk) begin
     active <= mode_pin;
     start_seen <= start_pin & active;
+  end
+
+  // Copies of active for the SRAM pairs' write-data and port selects, one
+  // for each pair, placed beside it. A single register drove all 1,280
+  // write-data selects and every macro's port selects across the spine:
+  // -151.5 ps at the slow corner into the macros' wd_in pins on the seventh
+  // pass's global route. Keep each copy, so that synthesis does not merge
+  // them.
+  for (genvar k = 0; k < IMEM_MACROS; k++) begin : g_pair
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= mode_pin;
+    end
+
+    assign active_pair[k] = copy;
   end
 
   assign start = start_pin & active & ~start_seen;
