@@ -439,3 +439,10 @@ foreach inst [$block_db getInsts] {
   puts [format "clock: %s registers at %+.1f ps from the top mean at SS, %+.1f ps before balancing" \
     [$inst getName] $offset $start_ps]
 }
+
+# Keep the clock gates as the tree left them. Setup repair after the tree
+# cloned the spine gate for its enable on the seventh pass
+# (clone_1_u_spine_gate.u_icg, 145 um from the gate, on a leaf of the
+# tiles' tree), and the output bank's gate, which it then drove, arrived
+# 56.6 ps after the mean at global route, out of reach of the balance there.
+set_dont_touch [get_cells -filter "ref_name =~ ICG*"]

@@ -66,6 +66,13 @@ set hold_repair_options {-max_buffer_percent 1.0}
 source flow/alu_top/clock_balance.tcl
 source flow/alu_top/route_clock_balance.tcl
 proc after_global_route {} {
+  # The tree stage keeps the clock gates from repair (set_dont_touch); the
+  # balance here moves and delays them
+  unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
+  set ::block_db [ord::get_db_block]
+  set ::dbu [$::block_db getDbUnitsPerMicron]
+  set split [gr_split_slow_leaves 70.0 3]
+  puts "route: $split clock nets split for slew"
   balance_at_global_route 3 12.0
   read_sdc $::sdc_file
   estimate_parasitics -global_routing

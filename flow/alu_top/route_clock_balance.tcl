@@ -17,6 +17,7 @@
 # changed nets are routed again incrementally and the branches measured
 # again, for a few rounds.
 set gr_delay_step_ps 24.0
+set gr_tile_delay_step_ps 50.0
 
 proc gr_register_groups {arrivals} {
   # Dict of group name and list of offsets in ps from the mean: each clock
@@ -138,7 +139,10 @@ proc gr_plan {iterm offset clock window} {
         set best_left [expr {$offset - $delay}]
       }
     }
-    if {$best > 0} {
+    # Only a move that halves the offset: passing a repeater on a long wire
+    # left tile 3 later than before on a test of the seventh pass's global
+    # route (+33.3 to +40.7 ps, -18.2 ps expected)
+    if {$best > 0 && abs($best_left) < 0.5 * $offset} {
       return [list up $best $best_left]
     }
     # Only a clock gate moves onto a shared driver's input net. A tile so
@@ -150,14 +154,33 @@ proc gr_plan {iterm offset clock window} {
       if {$leaf ne "" && [lindex $leaf 0] < 1.5 * $offset} {
         return [list leaf 1 [expr {$offset - [lindex $leaf 0]}]]
       }
+      # A gate that is the only sink of the gate above it moves with that
+      # gate: the seventh pass's output bank gate hung alone on a copy of
+      # the spine gate and stayed 56.6 ps late
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [llength [$net getITerms]] == 2 &&
+          [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set parent_plan [gr_plan [[$driver getInst] findITerm CLK] $offset $clock $window]
+        if {[lindex $parent_plan 0] in {up leaf}} {
+          return [list parent_[lindex $parent_plan 0] [lindex $parent_plan 1] [lindex $parent_plan 2]]
+        }
+      }
     }
     return [list stay 0 $offset]
   }
-  set count [expr {int(round(-$offset / $::gr_delay_step_ps))}]
+  # A delay buffer ahead of a tile's clock pin drives the tile's pin wire
+  # and takes about twice a gate's step: on the seventh pass's global route
+  # one buffer moved tiles 2, 5 and 6 by 51.9, 64.2 and 31.6 ps
+  set step [expr {[[[$iterm getInst] getMaster] getName] eq $::tile_master ? $::gr_tile_delay_step_ps : $::gr_delay_step_ps}]
+  # A delay buffer only for at least 0.65 of a step: on that test, one
+  # buffer of an expected 24 ps moved the SRAM gates from -14.3 and -15.0 ps
+  # to +15.8 and +13.9 ps
+  set count [expr {int(floor(-$offset / $step + 0.35))}]
   if {$count == 0} {
     return ""
   }
-  return [list delay $count [expr {$offset + $count * $::gr_delay_step_ps}]]
+  return [list delay $count [expr {$offset + $count * $step}]]
 }
 
 proc gr_apply {iterm plan clock tag} {
@@ -180,11 +203,127 @@ proc gr_apply {iterm plan clock tag} {
       gr_delay $iterm $count $tag
       return [format "%d delay buffers (%+.1f ps expected)" $count $expected]
     }
+    parent_up - parent_leaf {
+      set parent [[[$iterm getNet] getFirstOutput] getInst]
+      set did [gr_apply [$parent findITerm CLK] [list [string range $kind 7 end] $count $expected] $clock $tag]
+      return "its parent gate [$parent getName] moves: $did"
+    }
     stay {
       return "stays late: no move brings it nearer"
     }
   }
   return ""
+}
+
+proc gr_split_slow_leaves {threshold_ps rounds} {
+  # Split every clock net driven by a buffer whose slowest register clock
+  # pin's slew at the slow corner exceeds the threshold: the sinks beyond
+  # the median of the longer side of their box move to a copy of the
+  # driver at their centroid, fed from the driver's input net. Sign-off
+  # holds clock-pin slew to 60 ps at the typical corner; on the seventh
+  # pass's global route 17 clock nets exceeded 75 ps at the slow corner, the
+  # worst a leaf of 19 sinks around an SRAM at 519 ps (98.9 fF), against
+  # none in the placement estimate on M5.
+  set block $::block_db
+  set split 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    sta::worst_slack_cmd max
+    set worst [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $threshold_ps} {
+        continue
+      }
+      set iterm [$block findITerm [string map {\\ ""} [get_full_name $pin]]]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} [string map {\\ ""} [get_full_name $pin]]]]
+      }
+      if {$iterm eq "NULL"} {
+        error "clock: no pin [get_full_name $pin] in the database"
+      }
+      set net [$iterm getNet]
+      if {![dict exists $worst [$net getId]] || $slew > [lindex [dict get $worst [$net getId]] 0]} {
+        dict set worst [$net getId] [list $slew $net]
+      }
+    }
+    if {[dict size $worst] == 0} {
+      break
+    }
+    global_route -start_incremental
+    dict for {id entry} $worst {
+      lassign $entry slew net
+      set driver [$net getFirstOutput]
+      set sinks {}
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+          lappend sinks $term
+        }
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        puts [format "clock: global route, %s at %.1f ps of slew, not driven by a buffer, not split" [$net getName] $slew]
+        continue
+      }
+      if {[llength $sinks] < 2} {
+        # One sink at the end of a long wire: a buffer halfway
+        set from [[$driver getInst] getBBox]
+        set to [[lindex $sinks 0] getBBox]
+        set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4.0 / $::dbu}]
+        set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4.0 / $::dbu}]
+        insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins [gr_pin_name [lindex $sinks 0]]] \
+          -buffer_cell [cell_name BUFx8 $::clock_vt] -location [list $x $y] \
+          -buffer_name gr_leaf_split_$split -net_name gr_leaf_split_net_$split
+        estimate_parasitics -placement
+        puts [format "clock: global route, %s at %.1f ps of slew, one sink: gr_leaf_split_%d halfway" [$net getName] $slew $split]
+        incr split
+        continue
+      }
+      # Sort the sinks along the longer side of their box
+      set xs {}
+      set ys {}
+      foreach term $sinks {
+        set box [$term getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set keyed {}
+      foreach term $sinks x $xs y $ys {
+        lappend keyed [list [expr {$wide ? $x : $y}] $term $x $y]
+      }
+      set keyed [lsort -integer -index 0 $keyed]
+      set half [expr {[llength $keyed] / 2}]
+      set moved [lrange $keyed $half end]
+      set cx 0
+      set cy 0
+      foreach item $moved {
+        incr cx [lindex $item 2]
+        incr cy [lindex $item 3]
+      }
+      set cx [expr {$cx / [llength $moved]}]
+      set cy [expr {$cy / [llength $moved]}]
+      set leaf [$driver getInst]
+      set copy [odb::dbInst_create $block [$leaf getMaster] gr_leaf_split_$split]
+      set copy_net [odb::dbNet_create $block gr_leaf_split_net_$split]
+      $copy_net setSigType [$net getSigType]
+      [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach item $moved {
+        set term [lindex $item 1]
+        $term disconnect
+        $term connect $copy_net
+      }
+      $copy setLocation $cx $cy
+      $copy setPlacementStatus PLACED
+      puts [format "clock: global route, %s at %.1f ps of slew: %d of its %d sinks moved to gr_leaf_split_%d" \
+        [$net getName] $slew [llength $moved] [llength $sinks] $split]
+      incr split
+    }
+    estimate_parasitics -placement
+    detailed_placement {*}$::legalize_options
+    global_route -end_incremental
+  }
+  return $split
 }
 
 proc gr_tiles_below {net} {
