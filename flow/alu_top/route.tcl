@@ -49,11 +49,12 @@ set repair_hold_at_global_route 1
 # where global-route parasitics had 524 (runs/017). The wire-length limit
 # at placement (setup.tcl) leaves slew repair here few nets.
 set repair_parasitics global_routing
-# Hold repair at global route may place up to 1% of the instances as
+# Hold repair at global route may place up to 2% of the instances as
 # buffers. At 0.3% the sixth pass's repair stopped at its limit of 250
 # (RSZ-0060) with -23.3 ps left at the fast corner, still gaining (-92.1 ps
-# before it, runs/020).
-set hold_repair_options {-max_buffer_percent 1.0}
+# before it, runs/020); at 1% the seventh pass's stopped at 770 buffers on
+# 3,023 endpoints, its total still falling (runs/021).
+set hold_repair_options {-max_buffer_percent 2.0}
 
 # Balance the clock branches and the tiles again on the first global
 # route's parasitics (clock_balance.tcl), in up to three rounds with a
