@@ -92,11 +92,11 @@ proc after_global_route {} {
 # The estimate of the clock-tree database: worst setup -127.3 to -90.9 ps,
 # TNS -10.3 to -8.5 ns, worst hold -7.7 to -11.3 ps, 37 cells out.
 set trim_margin_ps 20
-proc trim_hold_cells {margin_ps rounds} {
+proc trim_hold_cells {margin_ps rounds {parasitics placement}} {
   set block [ord::get_db_block]
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     set heads [dict create]
     foreach cell [get_cells -filter "ref_name =~ HB*"] {
       set name [get_full_name $cell]
@@ -159,3 +159,12 @@ puts "route: [trim_hold_cells $trim_margin_ps 3] hold delay cells taken out ahea
 # 28 nets that crossed the strips (3,099 s).
 source flow/alu_top/tile_strips.tcl
 block_tile_strips [tile_open_strips]
+
+# Trim the delay cells again after hold repair at global route, on its
+# parasitics. On the seventh pass's global route, match_adata[100] reached
+# its register through two HB4xp67 cells of 182.0 and 223.2 ps at the slow
+# corner (setup -141.6 ps), while the input next to it met hold at the slow
+# corner by 36.7 ps with one (runs/021).
+proc after_global_route_repair {} {
+  puts "route: [trim_hold_cells $::trim_margin_ps 3 global_routing] hold delay cells taken out after hold repair"
+}

@@ -88,6 +88,11 @@ if {$repair_hold_at_global_route} {
     puts "route: hold repair stopped at its buffer limit: $message"
   }
 }
+# A level's own step after the repairs (after_global_route_repair in its
+# route.tcl)
+if {[llength [info procs after_global_route_repair]]} {
+  after_global_route_repair
+}
 if {$repair_design_at_global_route || $repair_setup_at_global_route || $repair_hold_at_global_route} {
   detailed_placement {*}$legalize_options
   check_placement -verbose
