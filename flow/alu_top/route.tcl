@@ -164,7 +164,8 @@ block_tile_strips [tile_open_strips]
 # parasitics. On the seventh pass's global route, match_adata[100] reached
 # its register through two HB4xp67 cells of 182.0 and 223.2 ps at the slow
 # corner (setup -141.6 ps), while the input next to it met hold at the slow
-# corner by 36.7 ps with one (runs/021).
+# corner by 36.7 ps with one (runs/021). One round: the full global route
+# after the repairs routes the changed nets.
 proc after_global_route_repair {} {
-  puts "route: [trim_hold_cells $::trim_margin_ps 3 global_routing] hold delay cells taken out after hold repair"
+  puts "route: [trim_hold_cells $::trim_margin_ps 1 global_routing] hold delay cells taken out after hold repair"
 }
