@@ -52,7 +52,7 @@ set repair_parasitics global_routing
 # Hold repair at global route may place up to 2% of the instances as
 # buffers. At 0.3% the sixth pass's repair stopped at its limit of 250
 # (RSZ-0060) with -23.3 ps left at the fast corner, still gaining (-92.1 ps
-# before it, runs/020); at 1% the seventh pass's stopped at 770 buffers on
+# before it, runs/020); at 1% the seventh pass's stopped after 904 buffers on
 # 3,023 endpoints, its total still falling (runs/021).
 set hold_repair_options {-max_buffer_percent 2.0}
 
