@@ -440,9 +440,10 @@ foreach inst [$block_db getInsts] {
     [$inst getName] $offset $start_ps]
 }
 
-# Keep the clock gates as the tree left them. Setup repair after the tree
-# cloned the spine gate for its enable on the seventh pass
-# (clone_1_u_spine_gate.u_icg, 145 um from the gate, on a leaf of the
-# tiles' tree), and the output bank's gate, which it then drove, arrived
-# 56.6 ps after the mean at global route, out of reach of the balance there.
+# Keep the clock gates from the repairs that follow, so that only the
+# balance at global route moves them. The tree builder itself copies the
+# spine gate (clone_1_u_spine_gate.u_icg, whose net it then skips with
+# CTS-0041), and on the seventh pass the output bank's gate, alone on that
+# copy, arrived 56.6 ps after the mean at global route, out of reach of the
+# balance there (runs/021), which now moves such a copy.
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
