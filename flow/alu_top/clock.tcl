@@ -439,3 +439,11 @@ foreach inst [$block_db getInsts] {
   puts [format "clock: %s registers at %+.1f ps from the top mean at SS, %+.1f ps before balancing" \
     [$inst getName] $offset $start_ps]
 }
+
+# Keep the clock gates from the repairs that follow, so that only the
+# balance at global route moves them. The tree builder itself copies the
+# spine gate (clone_1_u_spine_gate.u_icg, whose net it then skips with
+# CTS-0041), and on the seventh pass the output bank's gate, alone on that
+# copy, arrived 56.6 ps after the mean at global route, out of reach of the
+# balance there (runs/021), which now moves such a copy.
+set_dont_touch [get_cells -filter "ref_name =~ ICG*"]

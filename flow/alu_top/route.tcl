@@ -49,11 +49,12 @@ set repair_hold_at_global_route 1
 # where global-route parasitics had 524 (runs/017). The wire-length limit
 # at placement (setup.tcl) leaves slew repair here few nets.
 set repair_parasitics global_routing
-# Hold repair at global route may place up to 1% of the instances as
+# Hold repair at global route may place up to 2% of the instances as
 # buffers. At 0.3% the sixth pass's repair stopped at its limit of 250
 # (RSZ-0060) with -23.3 ps left at the fast corner, still gaining (-92.1 ps
-# before it, runs/020).
-set hold_repair_options {-max_buffer_percent 1.0}
+# before it, runs/020); at 1% the seventh pass's stopped after 904 buffers on
+# 3,023 endpoints, its total still falling (runs/021).
+set hold_repair_options {-max_buffer_percent 2.0}
 
 # Balance the clock branches and the tiles again on the first global
 # route's parasitics (clock_balance.tcl), in up to three rounds with a
@@ -66,6 +67,13 @@ set hold_repair_options {-max_buffer_percent 1.0}
 source flow/alu_top/clock_balance.tcl
 source flow/alu_top/route_clock_balance.tcl
 proc after_global_route {} {
+  # The tree stage keeps the clock gates from repair (set_dont_touch); the
+  # balance here moves and delays them
+  unset_dont_touch [get_cells -filter "ref_name =~ ICG*"]
+  set ::block_db [ord::get_db_block]
+  set ::dbu [$::block_db getDbUnitsPerMicron]
+  set split [gr_split_slow_leaves 70.0 3]
+  puts "route: $split clock nets split for slew"
   balance_at_global_route 3 12.0
   read_sdc $::sdc_file
   estimate_parasitics -global_routing
@@ -84,11 +92,11 @@ proc after_global_route {} {
 # The estimate of the clock-tree database: worst setup -127.3 to -90.9 ps,
 # TNS -10.3 to -8.5 ns, worst hold -7.7 to -11.3 ps, 37 cells out.
 set trim_margin_ps 20
-proc trim_hold_cells {margin_ps rounds} {
+proc trim_hold_cells {margin_ps rounds {parasitics placement}} {
   set block [ord::get_db_block]
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     set heads [dict create]
     foreach cell [get_cells -filter "ref_name =~ HB*"] {
       set name [get_full_name $cell]
@@ -151,3 +159,13 @@ puts "route: [trim_hold_cells $trim_margin_ps 3] hold delay cells taken out ahea
 # 28 nets that crossed the strips (3,099 s).
 source flow/alu_top/tile_strips.tcl
 block_tile_strips [tile_open_strips]
+
+# Trim the delay cells again after hold repair at global route, on its
+# parasitics. On the seventh pass's global route, match_adata[100] reached
+# its register through two HB4xp67 cells of 182.0 and 223.2 ps at the slow
+# corner (setup -141.6 ps), while the input next to it met hold at the slow
+# corner by 36.7 ps with one (runs/021). One round: the full global route
+# after the repairs routes the changed nets.
+proc after_global_route_repair {} {
+  puts "route: [trim_hold_cells $::trim_margin_ps 1 global_routing] hold delay cells taken out after hold repair"
+}
