@@ -94,6 +94,12 @@ RTL changes after the freeze, each with the report that asked for it:
   since one register for each bit drove all eight tiles across the spine.
   The top's function checks (lock, design, bench, coverage, mutants) pass
   on it, with the same one surviving mutant as before.
+- Commit 13cd513: one copy of the BIST mode register for each SRAM pair
+  (`u_mbist_ctrl.g_pair[k]`), for the pair's 256 write-data selects and
+  both wrappers' port selects. The seventh pass's global route (`runs/021`)
+  measured -151.5 ps at the slow corner from the single register into the
+  macros' `wd_in` pins (1,248 endpoints). The function checks pass on it
+  as above.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
