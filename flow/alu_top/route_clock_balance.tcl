@@ -315,6 +315,9 @@ proc gr_split_slow_leaves {threshold_ps rounds} {
       }
       $copy setLocation $cx $cy
       $copy setPlacementStatus PLACED
+      # Estimate again before the next change: insert_buffer stops on stale
+      # parasitics (EST-0104)
+      estimate_parasitics -placement
       puts [format "clock: global route, %s at %.1f ps of slew: %d of its %d sinks moved to gr_leaf_split_%d" \
         [$net getName] $slew [llength $moved] [llength $sinks] $split]
       incr split
