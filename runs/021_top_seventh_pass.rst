@@ -85,8 +85,11 @@ Stages
        axi_clk window 6.7 ps; 26 slew misses
    * - Detailed route
      - from 00:14 UTC
-     - 34,313 violations after the first pass, 9,929 after the second; the
-       stage was still routing when this record was written
+     - violations after each pass: 34,313, 9,929, 9,782 (3,115 of them M3
+       shorts), 1,601, 749, 413, 341, 285, 284, 257, 142, 72, 45, 43, 37,
+       36, 36, 36, 35, 35, 35 (28 M3 shorts, 6 metal spacings on M2 and
+       M3, one M5 short); still routing, about five minutes a pass, when
+       this record was written
 
 Timing at global route was not near met. The detailed route was let go on
 all the same, so that this pass's grid, routing and extraction reach
@@ -207,6 +210,44 @@ and passing a repeater on a long wire made tile 3 later (+33.3 to +40.7 ps):
 the second build now delays only for at least 0.65 of a step, counts 50 ps
 for a tile, and moves only where the move halves the offset.
 
+The second build, to its route stage
+------------------------------------
+
+The second build (RTL commit 13cd513, flow of the merge a81c1fc; its
+clock-stage comment was corrected after its tree stage ran, and its route
+stage was started again after a first start stopped on stale parasitics in
+the leaf split, EST-0104, since mended) ran beside this pass's detailed
+route with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result (SS unless named)
+   * - Placement
+     - 2,902 s
+     - 78,098 instances, 44.0% utilization
+   * - Clock trees and repair
+     - 1,924 s
+     - clk mean 721.2 ps before repair (795.4 ps in this pass), port window
+       90.8 ps; after repair setup -331.3 ps (TNS -12.0 ns), hold +7.4 ps
+       (SS) and -71.5 ps (FF), port window 90.2 ps (SS) and 60.0 ps (FF)
+   * - Route stage
+     - from 02:26 UTC
+     - 1,548 hold delay cells taken out ahead of global routing; running
+       when this record was written
+
+Its worst setup path after the tree is ``match_adata[111]`` through three
+HB4xp67 cells of 176.7, 245.0 and 197.1 ps at the slow corner (-331.3 ps):
+hold repair after the tree, at both corners at once, meets the inputs' hold
+at the fast corner with delay cells that the slow corner's budget cannot
+carry. The input budget counts from a reference register's clock pin
+(``at_mean_arrival``), which takes the 5% derates on both insertion delays,
+as in ``runs/020``; ``mean_clock_arrival``, which gives the mean as a number,
+would take the launch side without its derate, but gives one number for both
+corners in the flow's two-corner sessions, so it is not a drop-in change.
+
 Next
 ----
 
@@ -216,8 +257,13 @@ Next
   trimmed again on global-route parasitics after hold repair), from
   synthesis to global route.
 - Hold delay on input and AXI paths without two HB4xp67 in a row.
-- Finish this pass's detailed route, then the ECO and final stages and a
-  sign-off run of its grid's IR drop.
+- Finish this pass's detailed route (35 violations left after 21 passes,
+  mostly M3 shorts), then the ECO and final stages and a sign-off run of
+  its grid's IR drop. Its first passes were slow to converge (9,782 after
+  three, against 1,946 on the third pass at reserves of 0.3, 0.1 and 0.1),
+  so the smaller global-route reserves that cured the fifth pass's overflow
+  cost the detailed router; the reserves are to be set again from the
+  violations' places.
 
 Placement density of the global-route database with the M7 straps
 (``scripts/layout_picture.tcl`` with ``PICTURE_LAYERS=M7`` and

@@ -69,8 +69,13 @@ a GDS and a whole sign-off run:
   BIST mode register's fan-out to the SRAMs' write data, AXI and input
   paths through two HB4xp67 hold cells, and SRAM inputs' hold behind
   clock leaves of up to 519 ps of slew. The detailed route was let go on
-  so that the rebuilt grid reaches a sign-off IR run; it had not ended
-  when this was written.
+  so that the rebuilt grid reaches a sign-off IR run; it was at 35
+  violations after 21 passes, still running, when this was written. A
+  second build with the next changes (one BIST mode register for each
+  SRAM pair, clock-net splits for slew and a finer balance at global
+  route, a second trim of hold cells) was in its route stage; its tree
+  stage showed the inputs' conflict plainly: three HB4xp67 hold cells on
+  one input, -331.3 ps at the slow corner.
 
 `signoff/pending` lists every open item with its figure and run.
 
