@@ -235,8 +235,13 @@ route with 4 threads:
        (SS) and -71.5 ps (FF), port window 90.2 ps (SS) and 60.0 ps (FF)
    * - Route stage
      - from 02:26 UTC
-     - 1,548 hold delay cells taken out ahead of global routing; running
-       when this record was written
+     - 1,548 hold delay cells taken out ahead of global routing; no
+       overflow at the first global route; 41 clock nets split for slew;
+       then the balance: free-running branch +60.3 to -3.6 ps, output bank
+       +38.3 to +19.6 ps (its gate's copy of the spine gate moved onto its
+       leaf's input net), every branch and tile within -20.6 to +21.7 ps of
+       clk's mean (710.9 ps), port window 52.9 ps at SS (this pass: 103.7 ps
+       at the same step); in hold repair when this record was written
 
 Its worst setup path after the tree is ``match_adata[111]`` through three
 HB4xp67 cells of 176.7, 245.0 and 197.1 ps at the slow corner (-331.3 ps):

@@ -75,7 +75,9 @@ a GDS and a whole sign-off run:
   SRAM pair, clock-net splits for slew and a finer balance at global
   route, a second trim of hold cells) was in its route stage; its tree
   stage showed the inputs' conflict plainly: three HB4xp67 hold cells on
-  one input, -331.3 ps at the slow corner.
+  one input, -331.3 ps at the slow corner. After the splits and the
+  balance at its first global route, its port window was 52.9 ps at the
+  slow corner (flow figure, before the repairs there).
 
 `signoff/pending` lists every open item with its figure and run.
 
