@@ -72,6 +72,83 @@ foreach {layer adjustment} {M3 0.1 M5 0.0 M7 0.0} {
 }
 remove_fillers
 global_route -start_incremental
+
+# Slew and capacitance
+# On the eighth pass's extraction 95 pins of the slow corner were above
+# 320 ps, 64 of them on one select net of 97 loads (net58002) and the rest
+# behind delay cells into SRAM write data (runs/022). The repair runs ahead
+# of every other change: a net whose cells change afterwards has no global
+# route until the incremental route ends, and the repair stops on it
+# (RSZ-0074).
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_electrical.txt
+
+source flow/alu_top/clock_balance.tcl
+source flow/alu_top/route_clock_balance.tcl
+source flow/alu_top/eco_clock.tcl
+set ::block_db $block_db
+set ::dbu [$block_db getDbUnitsPerMicron]
+
+# Clock-pin slew
+# Sign-off holds register clock pins to 60 ps at the typical corner. On the
+# eighth pass the clk_en registers of tiles 1 to 3 shared their tiles'
+# clock nets and reached 70.7 ps there, 78.7 ps at the slow corner
+# (runs/023). The limit here is the slow corner's.
+set clock_slew_changes [eco_clock_pin_slew 58.0]
+puts "eco: $clock_slew_changes clock-pin slew changes"
+
+# Port registers' clock arrivals
+# The flow counts the registers at the SRAMs' and tiles' pins among the
+# port registers, which sign-off does not. On the eighth pass's extraction
+# they lay from -59.6 ps (spine_enable, the one that sign-off counted,
+# runs/023) to +72.6 ps (281 registers below the staging gate's far
+# leaves) around clk's mean at the slow corner, against 41.7 ps. The
+# window here leaves 7.7 ps for the wires that the changed nets get.
+lassign [eco_balance_port_registers 34.0 6] clock_changes clock_nets
+foreach net $clock_nets {
+  dict set reroute [$net getName] $net
+}
+report_clock_arrivals $repair_corners $reports/5_eco_clock_balance.txt
+puts "eco: $clock_changes clock changes; [string trim [exec cat $reports/5_eco_clock_balance.txt]]"
+
+# Separate clock buffers that abut
+# The eighth pass's IR run found the worst VSS drop (13.2 mV, 1.88% against
+# 1.8%) at gr_leaf_split_35 and clkbuf_1_0_0_spine_clk, side by side at a
+# row's west end beside an SRAM, on one stretch of rail between two M7
+# straps (runs/023): the two lie in neighbouring rows, on the rail that
+# those rows share. Of two strong clock buffers closer than a strap pitch
+# on one rail, the copy made at global route moves one strap pitch along
+# its row, away from the other.
+set strap_pitch 5.76
+set unlocked {}
+set strong {}
+foreach inst [$block_db getInsts] {
+  if {[regexp {^BUFx(12|16|24)} [[$inst getMaster] getName]] && [regexp {^(clkbuf_|gr_leaf_split_)} [$inst getName]]} {
+    lappend strong $inst
+  }
+}
+foreach inst $strong {
+  if {![string match gr_leaf_split_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach other $strong {
+    set other_box [$other getBBox]
+    if {$other eq $inst || abs([$other_box yMin] - [$box yMin]) > [$box getDY]} {
+      continue
+    }
+    set gap [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax]) / double($::dbu)}]
+    if {$gap >= $strap_pitch} {
+      continue
+    }
+    set step [expr {round($strap_pitch * $::dbu) * ([$other_box xMin] <= [$box xMin] ? 1 : -1)}]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $step}] $y
+    lappend unlocked $inst
+    puts "eco: [$inst getName] moves [expr {$step / double($::dbu)}] um from [$other getName]"
+    break
+  }
+}
 set hold_cells_now [get_cells -filter "ref_name =~ HB*"]
 set_dont_touch $hold_cells_now
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -repair_tns 100 -verbose
@@ -90,47 +167,67 @@ proc smaller_hold_cell {master} {
   }
   return [lindex $::eco_hold_cell_steps [expr {$index + 1}]]_ASAP7_75t_$vt
 }
-set smaller_cells 0
-for {set round 0} {$round < 3} {incr round} {
-  set changed 0
-  foreach cell [get_cells -filter "ref_name =~ HB*"] {
-    set name [get_full_name $cell]
-    set out [get_pins $name/Y]
-    set setup [get_property $out slack_max]
-    if {$setup eq "" || $setup >= 0} {
-      continue
+proc shrink_hold_cells {} {
+  # Each delay cell on a setup miss, one size smaller while hold keeps the
+  # margin and setup gains, for up to three rounds; returns the count
+  set total 0
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach cell [get_cells -filter "ref_name =~ HB*"] {
+      set name [get_full_name $cell]
+      set out [get_pins $name/Y]
+      set setup [get_property $out slack_max]
+      if {$setup eq "" || $setup >= 0} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      set smaller [smaller_hold_cell $master]
+      if {$smaller eq ""} {
+        continue
+      }
+      replace_cell $cell $smaller
+      set hold_after [get_property $out slack_min]
+      set setup_after [get_property $out slack_max]
+      if {$hold_after eq "" || $hold_after < $::eco_hold_margin || $setup_after <= $setup} {
+        replace_cell $cell $master
+      } else {
+        incr changed
+      }
     }
-    set master [get_property $cell ref_name]
-    set smaller [smaller_hold_cell $master]
-    if {$smaller eq ""} {
-      continue
-    }
-    replace_cell $cell $smaller
-    set hold_after [get_property $out slack_min]
-    set setup_after [get_property $out slack_max]
-    if {$hold_after eq "" || $hold_after < $eco_hold_margin || $setup_after <= $setup} {
-      replace_cell $cell $master
-    } else {
-      incr changed
+    incr total $changed
+    if {$changed == 0} {
+      break
     }
   }
-  incr smaller_cells $changed
-  if {$changed == 0} {
-    break
-  }
+  return $total
 }
+set smaller_cells [shrink_hold_cells]
 report_corner_slack $repair_corners $reports/5_eco_slack_smaller.txt
 puts "eco: $smaller_cells delay cells made smaller; [string trim [exec cat $reports/5_eco_slack_smaller.txt]]"
 
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
   -max_buffer_percent $eco_hold_buffer_percent -verbose
 
+# Hold of the resets and the BIST start, as the test modes time them
+source flow/alu_top/eco_modes.tcl
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
+  -max_buffer_percent $eco_hold_buffer_percent -verbose
+
+# Delay cells that hold repair placed ahead of others can leave more hold
+# than the margin: on the eighth pass match_adata[7] kept 65.1 ps of hold at
+# the fast corner behind two HB4xp67, and missed setup by 22.9 ps at the
+# slow corner (runs/022)
+set smaller_after_hold [shrink_hold_cells]
+incr smaller_cells $smaller_after_hold
+report_corner_slack $repair_corners $reports/5_eco_slack_hold.txt
+puts "eco: $smaller_after_hold delay cells made smaller after hold repair; [string trim [exec cat $reports/5_eco_slack_hold.txt]]"
+
 # Legalize the new cells with every cell that kept its master's footprint
 # and its place locked
 set locked {}
 foreach inst [$block_db getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $unlocked} {
     lassign [dict get $before $name] master
     if {[base_master $master] eq [base_master [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED

@@ -22,7 +22,8 @@ set inputs [dict create \
     {*}[glob -nocomplain flow/$block/route.tcl flow/$block/route_*.tcl flow/$block/parasitics.tcl] \
     {*}[concat {*}[dict values $macro_libs]]] \
   eco [list $build_dir/5_route.odb $build_dir/5_route.spef flow/common/eco.tcl flow/common/corners.tcl $sdc_file \
-    {*}[glob -nocomplain flow/$block/eco.tcl flow/$block/parasitics.tcl] \
+    {*}[glob -nocomplain flow/$block/eco.tcl flow/$block/eco_*.tcl flow/$block/parasitics.tcl] \
+    {*}[glob -nocomplain flow/$block/clock_balance.tcl flow/$block/route_clock_balance.tcl] \
     {*}[concat {*}[dict values $macro_libs]]] \
   finish [list $build_dir/5_eco.odb flow/common/finish.tcl flow/common/corners.tcl flow/common/stream_gds.py \
     {*}[glob -nocomplain flow/$block/parasitics.tcl] \
