@@ -14,87 +14,34 @@ hardened once and placed eight times, and `alu_top` (the tiles, the ten
 SRAMs, the spine that broadcasts the header and collects the results, AXI and
 BIST).
 
-![Tile after its ECO, M5 and M6](runs/011_tile_final.png)
+![Top, eighth pass, after its ECO, M7](runs/022_top_final.png)
 
-The tile is signed off; the top is not. Both levels have a routed database,
-a GDS and a whole sign-off run:
+The tile is signed off; the top is not yet. Both levels have a routed
+database, a GDS and a whole sign-off run:
 
-- **Tile: SIGNOFF PASS** (`runs/018_tile_signoff.rst`), 26 checks, rebuilt
-  to the layout of `runs/011` figure for figure, with its IR run fed where
-  the fifth top pass's M7 straps land on its M6 straps (0.390% on VDD and
+- **Tile: SIGNOFF PASS** (`runs/018_tile_signoff.rst`), 26 checks, and
+  again on the build of `runs/022` (27 checks, `runs/023`), with its IR run
+  fed where the top's M7 straps land on its M6 straps (0.390% on VDD and
   0.430% on VSS against 0.6%).
-- **Top, third pass** (RTL of commit 2e93d0a, the frozen RTL): routed, GDS,
-  and a whole sign-off run with `--record` that FAILS (`runs/016`): setup
-  -381.0 ps at the slow corner, hold -66.3 ps at the fast corner, port skew
-  88.9 ps, IR drop 16.1% and 17.9%, one router violation; LVS, DRC (sample),
-  placement, crossings, macros, power and the function checks pass.
-- **Top, fourth and fifth passes** (`runs/017`, `runs/019`), to global
-  route only, aimed at the causes that the third pass's reports showed:
-  transition limits on the tile pins, M8 and M9 meshes, M7 straps every
-  5.76 um, a leaf buffer for each tile, repeaters every 100 um, and routing
-  obstructions over the tiles' open strips before global routing. After the
-  clock tree the fifth pass has setup -129.2 ps at the slow corner and hold
-  +1.5 ps at the fast one (flow figures), but its global route leaves 303
-  units of overflow by the pin edges of the column 2 tiles, so it was not
-  routed in detail. The flow now keeps smaller global-route reserves on
-  M3, M5 and M7, with which that database routed globally without overflow;
-  no detailed route has tried them yet. Its grid's IR drop is estimated at a median of 1.6%
-  (`scripts/ir_estimate.tcl`), most of it in the M8 and M9 meshes, which the
-  deck's width and spacing rules keep to a third of each layer for each net.
-- **Top, sixth pass** (`runs/020`), on the tile's final views, to global
-  route only. Changes: the clock tree is built and balanced on the
-  platform's clock-wire estimate rather than M5's (which global route did
-  not bear out: see below), the SRAMs stay on their leaves, each gated
-  branch is balanced to the mean,
-  the route, ECO and final stages read parasitics before the constraints
-  (so that the port budgets' reference register is chosen on wires, as
-  sign-off chooses it), and the BIST results' bound outside BIST mode
-  counts from the registers' clock pins. After the tree: port window
-  72.6 ps, setup -169.4 ps, hold -78.3 ps (flow figures). Global route: no
-  overflow; setup -225.0 ps at the slow corner (TNS -145.5 ns) and hold
-  -32.4 ps at the fast one on global-route parasitics, whose clock
-  arrivals differ from the platform's estimate by 94 ps in the mean and put
-  the port window at 198.5 ps. On the tile, global-route parasitics
-  matched the extracted clock arrivals to 0.5 ps on average, the platform's
-  estimate to -5.9 ps, so the next pass builds the top's tree on an
-  estimate that matches global-route parasitics. Timing was not near met,
-  so the pass was not routed in detail.
-- **Top, seventh pass** (`runs/021`, RTL 7ab79ba, flow 9d01b17): stage 3's
-  header and action data copied for each tile column, the tree built on
-  M5's estimate, and the clock branches, tiles and axi_clk balanced again
-  on the first global route's parasitics. At global route (flow figures):
-  no overflow, setup -152.3 ps at the slow corner (TNS -76.0 ns, against
-  -145.5 ns), hold -75.0 ps at the fast corner, port window 125.0 ps. The
-  tile input pins and `ir_vliw` no longer miss; what misses is the single
-  BIST mode register's fan-out to the SRAMs' write data, AXI and input
-  paths through two HB4xp67 hold cells, and SRAM inputs' hold behind
-  clock leaves of up to 519 ps of slew. The detailed route was let go on
-  so that the rebuilt grid reaches a sign-off IR run; it was at 35
-  violations after 21 passes, still running, when this was written. A
-  second build with the next changes (one BIST mode register for each
-  SRAM pair, clock-net splits for slew and a finer balance at global
-  route, a second trim of hold cells) was in its route stage; its tree
-  stage showed the inputs' conflict plainly: three HB4xp67 hold cells on
-  one input, -331.3 ps at the slow corner. After the splits and the
-  balance at its first global route, its port window was 52.9 ps at the
-  slow corner (flow figure, before the repairs there).
-
-- **Top, eighth pass** (`runs/022`, RTL 13cd513, flow 7c3eb18 and ECO
-  8bce812), built from committed files on a new machine, the tile first
-  (figure for figure as `runs/018`), to GDS. The route stage now judges
-  each hold delay cell at each corner before taking it out, never takes
-  two cells of one path in a round, and does so ahead of global routing
-  on the tree stage's clock-wire estimate and again on global-route
-  parasitics after the clock balance. At global route: no overflow, setup
-  -36.3 ps at the slow corner (TNS -0.27 ns), hold -11.6 ps at the fast
-  corner. The detailed route ended with no violation after 46 passes
-  (67 minutes); extracted, setup -71.9 ps and hold -30.3 ps. The top's
-  new ECO stage (Vt swaps, smaller delay cells where setup misses, hold
-  repair, then only the 1,522 changed nets routed again, no violation
-  left) took the final database to setup -22.9 ps at the slow corner
-  (TNS -0.17 ns) and hold -1.9 ps at the fast corner (flow figures on
-  the extraction); port window 72.6 ps. No whole sign-off run of this
-  pass yet.
+- **Top, eighth pass** (`runs/022`, `runs/023`; RTL 13cd513, flow 7c3eb18,
+  ECO 8bce812): routed to GDS, and a whole sign-off run with `--record`
+  that FAILS on three items and leaves four open. LVS, DRC (sample),
+  routing, placement, grid, crossings, macros, power and the function
+  checks pass. Open: VSS IR drop 1.88% against 1.8% at one rail segment
+  (VDD 1.44%), setup -22.6 ps at the slow corner on 37 input endpoints,
+  hold -44.8 ps from the reset pins in shift mode, one port register
+  (`spine_enable`) 59.6 ps early, three clock pins at up to 70.7 ps of
+  slew, and 95 slew misses. Failed: `levels` (no tile run had judged that
+  tile GDS yet; the tile run above now has), and `routing` and `record`
+  only because their pending rows were no longer needed.
+- **Earlier top passes**: the third pass's whole run (`runs/016`) had setup
+  -381.0 ps, port skew 88.9 ps and IR drop 16.1% and 17.9%. Passes four to
+  seven (`runs/017` to `runs/021`) rebuilt the grid (M8 and M9 meshes, M7
+  every 5.76 um), copied stage 3's registers for each tile column, built
+  the clock tree on M5's wire estimate and balanced it again at global
+  route. The eighth pass judged each hold delay cell at each corner before
+  taking it out, and added the top's own ECO stage, which routes again only
+  the nets that it changes.
 
 `signoff/pending` lists every open item with its figure and run.
 
@@ -142,23 +89,23 @@ RTL changes after the freeze, each with the report that asked for it:
 | Tile instances | 26,000 planned | 19,704 without fill (17,346 at synthesis) | runs/011 |
 | Tile utilization | 50% at the start | 54.6% routed | runs/011 |
 | Tile SLVT share | at most 25% | 7.9% | scripts/vt_share.py on the database of runs/011 |
-| Top sign-off | SIGNOFF PASS | FAIL (third pass, whole run with --record) | runs/016 |
-| Top setup slack, slow corner, routed | at least 0 | -381.0 ps (1,769 endpoints) sign-off, third pass; -1017.5 ps flat into tile 7, third pass; -238.7 ps at global route (flow), fourth pass; -129.2 ps after the clock tree (flow), fifth pass; -225.0 ps at global route (flow), sixth pass; -152.3 ps at global route (flow), seventh pass; -36.3 ps at global route and -22.9 ps final after the ECO (flow, extracted), eighth pass | runs/016; runs/014; runs/017; runs/019; runs/020; runs/021; runs/022 |
-| Top hold slack, routed | at least 0 | -66.3 ps (fast corner, 277 endpoints) sign-off, third pass; -51.8 ps at global route (flow), fourth pass; +1.5 ps after the clock tree (flow), fifth pass; -32.4 ps at global route (flow, fast corner), sixth pass; -75.0 ps at global route (flow, fast corner), seventh pass; -11.6 ps at global route and -1.9 ps final after the ECO (flow, extracted, fast corner), eighth pass | runs/016; runs/017; runs/019; runs/020; runs/021; runs/022 |
-| Top slew and capacitance | at most 320 ps, 92.16 fF | 41 slew and 9 capacitance misses (third pass, sign-off, tile input pins not counted: up to 2.25 ns there); 3,481 at global route with every pin counted (fourth pass, flow); 26 at global route after repair, worst a clock pin at 519.1 ps (seventh pass, flow); 173 at global route after repair, worst scan_en at the output bank at 430.7 ps (eighth pass, flow) | runs/016; runs/017; runs/021; runs/022 |
-| Top clock port skew, slow corner | at most 41.7 ps | 88.9 ps (third pass, sign-off); port window 82.6 ps at global route (fourth pass, flow); 88.1 ps after the clock tree (fifth pass, flow); 72.6 ps after the clock tree and 198.5 ps at global route (sixth pass, flow, two clock-wire estimates); 125.0 ps at global route after the balance there (seventh pass, flow); 65.9 ps at global route and 72.6 ps final (eighth pass, flow, extracted) | runs/016; runs/017; runs/019; runs/020; runs/021; runs/022 |
+| Top sign-off | SIGNOFF PASS | FAIL (eighth pass: 23 passed, 3 failed, 4 open); FAIL (third pass) | runs/023; runs/016 |
+| Top setup slack, slow corner, routed | at least 0 | -22.6 ps (37 endpoints) sign-off, eighth pass; -381.0 ps sign-off, third pass | runs/023; runs/016 |
+| Top hold slack, routed | at least 0 | -1.9 ps (function, fast corner), -44.8 ps (shift mode, reset pins), -13.5 ps (BIST mode, mbist_start) sign-off, eighth pass; -66.3 ps sign-off, third pass | runs/023; runs/016 |
+| Top slew and capacitance | at most 320 ps, 92.16 fF | 95 slew misses at the slow corner, worst 376.4 ps, no capacitance miss (eighth pass, sign-off); 41 slew and 9 capacitance misses (third pass, sign-off) | runs/023; runs/016 |
+| Top port-register window, slow corner | at most 41.7 ps | 59.6 ps, spine_enable alone (eighth pass, sign-off); 88.9 ps (third pass, sign-off) | runs/023; runs/016 |
 | Tile port registers against the top's, slow corner | within 41.7 ps | 4,623 outside (tiles clocked 726 to 810 ps against a top mean of 739 ps) | scripts/port_skew.tcl, runs/014 |
-| Top static IR drop at the peak workload | at most 1.8% | 16.1% (VDD), 17.9% (VSS), third pass, sign-off; fourth pass's grid 3.9% and 6.4% in an own estimate with the second pass's powers; fifth pass's grid, estimate on its clock-tree database: median 1.5% and 1.6%, worst 4.4% and 6.0% | runs/016, fed at the bump map's points; runs/017; scripts/ir_estimate.tcl, runs/019 |
-| Top power at the peak workload | | 283.9 mW (tiles counted at 14.81 mW each) | runs/016, over the traffic window |
-| Top DRC and routing | clean | DRC 0 in the command's sample of 300 of 1,500 windows; 1 router violation (M3 spacing to VSS) (third pass, sign-off); router and antenna violations 0 after the route and the ECO (eighth pass, flow) | runs/016; runs/022 |
-| Top LVS | clean | clean (third pass, after the strip ECO; the second pass had 2 shorts into tiles) | runs/016 (runs/013) |
+| Top static IR drop at the peak workload | at most 1.8% | 1.443% (VDD), 1.881% (VSS) (eighth pass, sign-off); 16.1% and 17.9% (third pass, sign-off) | runs/023; runs/016, fed at the bump map's points |
+| Top power at the peak workload | | 194.1 mW (eighth pass; tiles counted at 14.81 mW each); 283.9 mW (third pass) | runs/023; runs/016, over the traffic window |
+| Top DRC and routing | clean | DRC 0 in the command's sample of 300 of 1,500 windows, routing clean (eighth pass, sign-off); 1 router violation (third pass) | runs/023; runs/016 |
+| Top LVS | clean | clean (eighth pass, sign-off; third pass) | runs/023; runs/016 |
 | Top global-route overflow | none | 0 (second, third and fourth pass); 303 (fifth pass); 0 (sixth, seventh and eighth pass) | runs/012, runs/014, runs/017; runs/019; runs/020, runs/021, runs/022 |
 | Top SLVT share | at most 25% | 4.0% (second pass), 2.5% (third pass) | scripts/vt_share.py, runs/013, runs/014 |
 | Top die | whole even bump pitches | 500 x 300 um (10 x 6) | runs/002 |
 | Idle to peak standard-cell power | at most 15% | 1.3% (3.06 against 227.4 mW; tiles 0.3%, top 2.6%) | scripts/power_ratio.py on the final databases of runs/011 and runs/013 |
 | Scan chains shift end to end | every chain | tile 4 of 4 (runs/011); top 48 of 48 (runs/013, runs/014) | scripts/scan_flush.py |
 | No control output unknown after reset | every control output | tile met (runs/011); top met (runs/013, runs/014) | scripts/reset_xcheck.py |
-| Timing closed in every mode | all slack met | tile met; top not met | runs/018, runs/016 |
+| Timing closed in every mode | all slack met | tile met; top not met | runs/018, runs/023 |
 
 Top timing figures include paths into and out of the SRAMs, whose view is
 typical-only, so they are estimates, as are the top's power and IR figures.
@@ -177,7 +124,7 @@ platform files are used where they lie (`$PDK_ROOT`, `$FLOW_HOME`).
 | `make top-place` | the top through placement |
 | `make tile-final`, `make top-final` | a level through the clock tree, routing, the timing ECO and the final database, GDS, netlist and parasitics |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command and the project's own checks (scripts/run_signoff.sh) |
-| `signoff run signoff/alu_top.toml` | the whole sign-off of a level (the top's took 4 hours 31 minutes with 6 jobs, runs/016; the tile's 30 minutes with 4, runs/018) |
+| `signoff run signoff/alu_top.toml` | the whole sign-off of a level (the top's took 2 hours 10 minutes with 7 jobs, runs/023; the tile's 22 minutes with 4) |
 
 Build outputs go to `build/`, which is never committed. The documents are in
 `doc/`: the specification, the interface behaviour, the design review, the
