@@ -79,8 +79,12 @@ global_route -start_incremental
 # behind delay cells into SRAM write data (runs/022). The repair runs ahead
 # of every other change: a net whose cells change afterwards has no global
 # route until the incremental route ends, and the repair stops on it
-# (RSZ-0074).
+# (RSZ-0074). The delay cells, which the ECO frees for hold repair, are
+# kept from it: on the ninth pass it chose HB1xp67 as repeaters, 117 to
+# 142 ps each, and left hdr_out_data[725] 87.7 ps short of setup.
+set_dont_use [get_lib_cells [hold_masters]]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+unset_dont_use [get_lib_cells [hold_masters]]
 report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_electrical.txt
 
 source flow/alu_top/clock_balance.tcl
@@ -116,9 +120,10 @@ puts "eco: $clock_changes clock changes; [string trim [exec cat $reports/5_eco_c
 # 1.8%) at gr_leaf_split_35 and clkbuf_1_0_0_spine_clk, side by side at a
 # row's west end beside an SRAM, on one stretch of rail between two M7
 # straps (runs/023): the two lie in neighbouring rows, on the rail that
-# those rows share. Of two strong clock buffers closer than a strap pitch
-# on one rail, the copy made at global route moves one strap pitch along
-# its row, away from the other.
+# those rows share. Of two strong clock buffers that touch on one rail, the
+# copy made at global route moves one strap pitch along its row, away from
+# the other. Buffers merely within a strap pitch stay, so that the clock
+# moves only where the IR run showed a drop.
 set strap_pitch 5.76
 set unlocked {}
 set strong {}
@@ -138,7 +143,7 @@ foreach inst $strong {
       continue
     }
     set gap [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax]) / double($::dbu)}]
-    if {$gap >= $strap_pitch} {
+    if {$gap > 0.5} {
       continue
     }
     set step [expr {round($strap_pitch * $::dbu) * ([$other_box xMin] <= [$box xMin] ? 1 : -1)}]
@@ -222,6 +227,13 @@ incr smaller_cells $smaller_after_hold
 report_corner_slack $repair_corners $reports/5_eco_slack_hold.txt
 puts "eco: $smaller_after_hold delay cells made smaller after hold repair; [string trim [exec cat $reports/5_eco_slack_hold.txt]]"
 
+# Vt swaps again, for paths that the delay cells cost
+# They run ahead of the legalization below: the swaps can also make a cell
+# larger (one on the ninth pass), which must not stay on top of another.
+set_dont_touch [get_cells -filter "ref_name =~ HB*"]
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -repair_tns 100 -verbose
+unset_dont_touch [get_cells -filter "ref_name =~ HB*"]
+
 # Legalize the new cells with every cell that kept its master's footprint
 # and its place locked
 set locked {}
@@ -242,10 +254,6 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Vt swaps again, for paths that the delay cells and their places cost
-set_dont_touch [get_cells -filter "ref_name =~ HB*"]
-repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -repair_tns 100 -verbose
-unset_dont_touch [get_cells -filter "ref_name =~ HB*"]
 
 # The nets to route again: those of every new cell, every cell that moved
 # and every cell whose master changed other than in its Vt flavour

@@ -282,9 +282,11 @@ proc mean_clock_arrival_at {clock corner} {
 
 proc eco_clock_pin_slew {limit} {
   # Register clock pins above the limit at either corner: a leaf buffer
-  # that drives them is made one size larger; a pin on a net that a buffer
-  # does not drive, or that also feeds buffers or a macro's clock pin, gets
-  # a buffer of its own beside it
+  # that drives several of them is made one size larger. A pin alone above
+  # the limit on its net, mostly at the end of a long wire, or on a net
+  # that a buffer does not drive or that also feeds buffers or a macro's
+  # clock pin, gets a buffer of its own beside it, since a larger driver
+  # does little against the wire's own delay.
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set nets [dict create]
@@ -325,7 +327,7 @@ proc eco_clock_pin_slew {limit} {
       lassign [eco_split_master [[$driver getMaster] getName]] base vt
     }
     set size_index [lsearch -exact $::eco_clock_sizes $base]
-    if {!$shared_net && $size_index >= 0 && $size_index + 1 < [llength $::eco_clock_sizes]} {
+    if {!$shared_net && [llength $entries] > 1 && $size_index >= 0 && $size_index + 1 < [llength $::eco_clock_sizes]} {
       set master [lindex $::eco_clock_sizes [expr {$size_index + 1}]]_ASAP7_75t_$vt
       replace_cell [get_cells [string map {\\ ""} [$driver getName]]] $master
       puts [format "eco: clock slew, %s to %s for %d pins up to %.1f ps" [$driver getName] $master \
