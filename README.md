@@ -34,6 +34,17 @@ database, a GDS and a whole sign-off run:
   slew, and 95 slew misses. Failed: `levels` (no tile run had judged that
   tile GDS yet; the tile run above now has), and `routing` and `record`
   only because their pending rows were no longer needed.
+- **Top, ninth pass** (`runs/024`, ECO of commit ca70f71 on the eighth
+  pass's routed database): the ECO stage rewritten for the misses of
+  `runs/023` (slew repair first, clock-pin slew, port-register clock
+  arrivals, the IR spot, test-mode hold of the reset and BIST inputs). A
+  partial sign-off run (slack, electrical) found the reset and BIST hold
+  misses and the select net's slew misses gone, but setup -86.7 ps at an
+  output (slew repair had used HB1xp67 delay cells as repeaters), hold
+  -20.8 ps at the fast corner into the staging registers, and 53 slew
+  misses on `scan_en`. Commit 573ebcf fixes the first two causes in the
+  ECO; it has not yet been run to the end. The eighth pass stays the
+  reference database.
 - **Earlier top passes**: the third pass's whole run (`runs/016`) had setup
   -381.0 ps, port skew 88.9 ps and IR drop 16.1% and 17.9%. Passes four to
   seven (`runs/017` to `runs/021`) rebuilt the grid (M8 and M9 meshes, M7
