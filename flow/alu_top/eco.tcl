@@ -6,31 +6,34 @@
 # does its own ECO here and routes again only the nets that it changes.
 set eco_repair 0
 
-# Setup: Vt swaps only, so that no cell moves and no wire changes (the Vt
-# flavours' cells share their pin shapes; they differ in an implant layer
-# of the obstructions). The hold delay cells are kept from the swaps: on
-# the eighth pass's global-route database the swap turned 184 HB4xp67 into
-# BUFx4 (SLVT), and hold repair then placed 229 new delay cells. With them
-# kept, 15 swaps took setup from -41.7 ps to -16.3 ps at SS (OpenSTA session
-# with the router left out, runs/022); the rest were inputs behind two
-# HB4xp67.
-# Then each delay cell on a path that still misses setup becomes the next
-# smaller delay cell of its flavour (HB4xp67 to HB3xp67 and down), for as
-# long as the hold slack through it stays above eco_hold_margin and its
-# setup slack gains.
-# Hold: delay cells where hold still misses, to eco_hold_margin on the
-# extracted parasitics, at most eco_hold_buffer_percent of the instances.
-# With the 10 ps margin of the earlier stages the same session found 961
-# endpoints to mend, with 2 ps 247.
-# A delay cell goes only on a path with this much setup slack beyond its
-# own delay: at no margin, in the same session, a delay cell of 245 ps (an
-# inverter's 226 ps slew at its input) behind command_address[0] took its
-# path into an SRAM's address from +0.1 ps to -32.5 ps once the changed nets
-# were routed globally again.
-set eco_hold_margin 5
-set eco_hold_setup_margin 30
-set eco_hold_buffer_percent 0.5
-set eco_hold_cell_steps {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
+# Settings and procedures of both rounds
+source flow/alu_top/eco_common.tcl
+
+# The main round and the touch-up round, each in a session of its own
+# The main round writes 5_eco_main.odb and its extraction with the key of
+# its inputs beside it (eco_main_key), and the touch-up round
+# (eco_touch_up.tcl) reads them in a new session and writes 5_eco.odb. In
+# the session that has routed in detail, every cell that leaves the block
+# costs the router's callback a copy of its tables: on the tenth pass the
+# touch-up round's removal of the fill ran for over an hour, single-
+# threaded, before it was stopped. A run of the stage whose main round is
+# unchanged goes straight to the touch-up round.
+set main_stamp $build_dir/5_eco_main.stamp
+proc eco_touch_up_session {} {
+  set openroad [auto_execok openroad]
+  if {$openroad eq ""} {
+    set openroad [info nameofexecutable]
+  }
+  exec {*}$openroad -no_init -exit -threads $::threads flow/alu_top/eco_touch_up.tcl >@ stdout 2>@ stderr
+}
+if {[file exists $main_stamp] && [file exists $build_dir/5_eco_main.odb] && [file exists $build_dir/5_eco_main.spef]
+    && [file exists $reports/5_eco_main.txt] && [file_text $main_stamp] eq [eco_main_key]} {
+  puts "eco: the main round's database stands, written on the same inputs and threads ([file_text $main_stamp])"
+  eco_touch_up_session
+  exit
+}
+file delete -force $main_stamp
+
 
 # Wires over the tile's open strips
 # The route stage puts routing obstructions over the strips before global
@@ -56,20 +59,8 @@ set before [dict create]
 foreach inst [$block_db getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-proc base_master {name} {
-  regsub {_ASAP7_75t_(SL|L|R)$} $name {} name
-  return $name
-}
 
-# The route stage's global-route reserves (setup.tcl, then M3, M5 and M7 as
-# flow/alu_top/route.tcl sets them), so that the changed nets' guides are
-# made as the others' were
-foreach {layer adjustment} $route_layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-foreach {layer adjustment} {M3 0.1 M5 0.0 M7 0.0} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+eco_route_reserves
 remove_fillers
 global_route -start_incremental
 
@@ -161,51 +152,6 @@ unset_dont_touch $hold_cells_now
 report_corner_slack $repair_corners $reports/5_eco_slack_swaps.txt
 puts "eco: after the Vt swaps [string trim [exec cat $reports/5_eco_slack_swaps.txt]]"
 
-# Smaller delay cells where setup still misses
-proc smaller_hold_cell {master} {
-  if {![regexp {^(HB[0-9]xp67)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} {
-    return ""
-  }
-  set index [lsearch -exact $::eco_hold_cell_steps $base]
-  if {$index < 0 || $index + 1 >= [llength $::eco_hold_cell_steps]} {
-    return ""
-  }
-  return [lindex $::eco_hold_cell_steps [expr {$index + 1}]]_ASAP7_75t_$vt
-}
-proc shrink_hold_cells {} {
-  # Each delay cell on a setup miss, one size smaller while hold keeps the
-  # margin and setup gains, for up to three rounds; returns the count
-  set total 0
-  for {set round 0} {$round < 3} {incr round} {
-    set changed 0
-    foreach cell [get_cells -filter "ref_name =~ HB*"] {
-      set name [get_full_name $cell]
-      set out [get_pins $name/Y]
-      set setup [get_property $out slack_max]
-      if {$setup eq "" || $setup >= 0} {
-        continue
-      }
-      set master [get_property $cell ref_name]
-      set smaller [smaller_hold_cell $master]
-      if {$smaller eq ""} {
-        continue
-      }
-      replace_cell $cell $smaller
-      set hold_after [get_property $out slack_min]
-      set setup_after [get_property $out slack_max]
-      if {$hold_after eq "" || $hold_after < $::eco_hold_margin || $setup_after <= $setup} {
-        replace_cell $cell $master
-      } else {
-        incr changed
-      }
-    }
-    incr total $changed
-    if {$changed == 0} {
-      break
-    }
-  }
-  return $total
-}
 set smaller_cells [shrink_hold_cells]
 report_corner_slack $repair_corners $reports/5_eco_slack_smaller.txt
 puts "eco: $smaller_cells delay cells made smaller; [string trim [exec cat $reports/5_eco_slack_smaller.txt]]"
@@ -234,208 +180,15 @@ set_dont_touch [get_cells -filter "ref_name =~ HB*"]
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -repair_tns 100 -verbose
 unset_dont_touch [get_cells -filter "ref_name =~ HB*"]
 
+
 # Legalize, route the changed nets again, fill, write and extract
-# The same steps close the touch-up round below, so they are procedures.
-proc eco_snapshot {} {
-  # Each cell's master, place and orientation
-  set snapshot [dict create]
-  foreach inst [$::block_db getInsts] {
-    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $snapshot
-}
-
-proc eco_legalize {before unlocked} {
-  # Legalize the new cells with every cell that kept its master's footprint
-  # and its place locked
-  set locked {}
-  foreach inst [$::block_db getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $unlocked} {
-      lassign [dict get $before $name] master
-      if {[base_master $master] eq [base_master [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-}
-
-proc eco_route_changes {before reroute tag} {
-  # Route again the nets of every new cell, every cell that moved and every
-  # cell whose master changed other than in its Vt flavour, and those in
-  # reroute; returns the counts of swaps, changed cells, nets and router
-  # violations
-  set changed_cells 0
-  set swapped_cells 0
-  foreach inst [$::block_db getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $before $name]} {
-      lassign [dict get $before $name] old_master x y orient
-      if {$old_master eq $master && [list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
-        continue
-      }
-      if {[base_master $old_master] eq [base_master $master] && [list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
-        incr swapped_cells
-        continue
-      }
-    }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set reroute [$net getName] $net
-      }
-    }
-  }
-  puts "eco: $tag: $swapped_cells Vt swaps, $changed_cells cells new, moved or resized, [dict size $reroute] nets to route again"
-  # The route stage allows congestion and reports it (route.tcl); so does this
-  global_route -end_incremental -allow_congestion -congestion_report_file $::reports/5_eco_congestion_$tag.rpt
-  # Route the changed nets in detail; the router keeps the wires of the others
-  set violations 0
-  if {[dict size $reroute] > 0} {
-    dict for {name net} $reroute {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    detailed_route -output_drc $::reports/5_eco_drc_$tag.rpt -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-  }
-  if {![design_is_routed]} {
-    error "eco: $tag: some nets are not routed"
-  }
-  set left [llength [nets_over_strips $::strips]]
-  if {$left > 0} {
-    error "eco: $tag: $left nets still have wires over the open strips"
-  }
-  return [list $swapped_cells $changed_cells [dict size $reroute] $violations]
-}
-
-proc eco_fill_write_extract {} {
-  # Antenna check, fill, database and parasitics extracted afresh, read at
-  # each corner; the database and the SPEF are written under temporary
-  # names and renamed together, so that they always belong to each other
-  set antenna_violations [check_antennas -report_file $::reports/5_eco_antennas.txt]
-  set fill_masters {}
-  foreach vt $::vt_flavours {
-    foreach base $::fill_cells {
-      lappend fill_masters [cell_name $base $vt]
-    }
-  }
-  filler_placement $fill_masters
-  check_placement -verbose
-  global_connect
-  write_db $::build_dir/5_eco.odb.part
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/5_eco.spef.part
-  file rename -force $::build_dir/5_eco.odb.part $::build_dir/5_eco.odb
-  file rename -force $::build_dir/5_eco.spef.part $::build_dir/5_eco.spef
-  puts "eco: wrote $::build_dir/5_eco.odb and 5_eco.spef"
-  foreach corner $::repair_corners {
-    read_spef -corner $corner $::build_dir/5_eco.spef
-  }
-  return $antenna_violations
-}
-
-proc eco_misses {} {
-  # Worst setup and hold slack over the repair corners (ps) and the count of
-  # slew and capacitance misses
-  set setup 1e9
-  set hold 1e9
-  foreach corner $::repair_corners {
-    set scene [sta::find_scene $corner]
-    set setup [expr {min($setup, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
-    set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
-  }
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set electrical [regexp -all -line {\(VIOLATED\)} $text]
-  return [list $setup $hold $electrical]
-}
-
 eco_legalize $before $unlocked
 lassign [eco_route_changes $before $reroute main] swapped_cells changed_cells rerouted_nets violations
 define_process_corner -ext_model_index 0 X
-set antenna_violations [eco_fill_write_extract]
+set antenna_violations [eco_fill_write_extract 5_eco_main]
 report_corner_slack $repair_corners $reports/5_eco_slack_main.txt
 puts "eco: main round, extracted: [string trim [exec cat $reports/5_eco_slack_main.txt]]"
-
-# Touch-up round on the fresh extraction
-# What the main round changes on the clock (buffers moved, resized or
-# added, registers moved between leaves) and the wires of every rerouted
-# net are seen only once extracted: on the ninth pass hold into the staging
-# registers went from the stage's own +5.0 ps to -20.8 ps at FF after the
-# reroute, and the scan enable at the output bank came out at 380 ps
-# against 320 ps (runs/024). Where setup, hold or the electrical limits
-# still miss on the extraction, one more round repairs slew, clock-pin
-# slew, setup by Vt swaps and hold, with the same limits, on these
-# parasitics, and routes the changes again. The clock arrivals of the
-# port registers are not balanced again. A round that fails leaves the
-# main round's database and parasitics as they were written, and the
-# failure is reported.
-lassign [eco_misses] setup_wns hold_wns electrical_misses
-set touch_up "not needed"
-set touch_up_figures {}
-if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
-  puts [format "eco: touch-up round for setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" $setup_wns $hold_wns $electrical_misses]
-  set status [catch {
-    remove_fillers
-    global_route -start_incremental
-    set before_touch [eco_snapshot]
-    set_dont_use [get_lib_cells [hold_masters]]
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
-    unset_dont_use [get_lib_cells [hold_masters]]
-    set touch_clock [eco_clock_pin_slew 58.0]
-    set_dont_touch [get_cells -filter "ref_name =~ HB*"]
-    repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -repair_tns 100 -verbose
-    unset_dont_touch [get_cells -filter "ref_name =~ HB*"]
-    set touch_smaller [shrink_hold_cells]
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
-      -max_buffer_percent $eco_hold_buffer_percent -verbose
-    incr touch_smaller [shrink_hold_cells]
-    set_dont_touch [get_cells -filter "ref_name =~ HB*"]
-    repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -repair_tns 100 -verbose
-    unset_dont_touch [get_cells -filter "ref_name =~ HB*"]
-    eco_legalize $before_touch {}
-    set touch_figures [eco_route_changes $before_touch [dict create] touch_up]
-    set antenna_violations [eco_fill_write_extract]
-    set touch_up_figures [list clock_pin_changes $touch_clock smaller_delay_cells $touch_smaller \
-      vt_swaps [lindex $touch_figures 0] changed_cells [lindex $touch_figures 1] \
-      rerouted_nets [lindex $touch_figures 2] router_violations [lindex $touch_figures 3]]
-  } message]
-  if {$status} {
-    set touch_up "failed: [string map {"\n" " "} $message]"
-    puts "eco: TOUCH-UP ROUND FAILED, the main round's database and parasitics stand: $message"
-    foreach file [list $build_dir/5_eco.odb.part $build_dir/5_eco.spef.part] {
-      file delete -force $file
-    }
-  } else {
-    set touch_up "done"
-  }
-}
-
-# After a failed touch-up the session's database is not the one written, so
-# the main round's figures stand for the stage
-if {[string match failed* $touch_up]} {
-  file copy -force $reports/5_eco_slack_main.txt $reports/5_eco_slack.txt
-  set channel [open $reports/5_eco_clock_tree.txt w]
-  puts $channel "not reported: the touch-up round failed; the final stage reports the written database"
-  close $channel
-} else {
-  report_corner_slack $repair_corners $reports/5_eco_slack.txt
-  report_clock_arrivals $repair_corners $reports/5_eco_clock_tree.txt
-}
-set channel [open $reports/5_eco.txt w]
+set channel [open $reports/5_eco_main.txt w]
 puts $channel "strip_nets [llength $strip_nets]"
 puts $channel "vt_swaps $swapped_cells"
 puts $channel "smaller_delay_cells $smaller_cells"
@@ -443,12 +196,9 @@ puts $channel "changed_cells $changed_cells"
 puts $channel "rerouted_nets $rerouted_nets"
 puts $channel "router_violations $violations"
 puts $channel "antenna_violations $antenna_violations"
-puts $channel "touch_up $touch_up"
-foreach {key value} $touch_up_figures {
-  puts $channel "touch_up_$key $value"
-}
 close $channel
-foreach file {5_eco_slack 5_eco_clock_tree 5_eco} {
-  puts "eco: [string trim [exec cat $reports/$file.txt]]"
-}
+set channel [open $main_stamp w]
+puts $channel [eco_main_key]
+close $channel
+eco_touch_up_session
 exit

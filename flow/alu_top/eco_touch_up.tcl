@@ -1,0 +1,150 @@
+# Top ECO, touch-up round, in a session of its own
+# What the main round (eco.tcl) changes on the clock (buffers moved,
+# resized or added, registers moved between leaves) and the wires of every
+# rerouted net are seen only once extracted: on the ninth pass hold into
+# the staging registers went from the stage's own +5.0 ps to -20.8 ps at FF
+# after the reroute, and the scan enable at the output bank came out at
+# 380 ps against 320 ps (runs/024). On the tenth pass the main round's
+# extraction missed setup by 115.9 ps at SS: a BUFx2 that repair_design
+# had put on the BIST mode select drove 35 loads at 204.7 ps of slew into a
+# hold delay cell (HB4xp67) of nine loads, 243.7 ps, into an SRAM's write
+# data. So where setup, hold or the electrical limits still miss on the
+# extraction, this round repairs slew, clock-pin slew, setup by sizing up
+# and by Vt swaps (the delay cells kept from both), hold, with the same
+# limits, on these parasitics, and routes the changes again. The clock
+# arrivals of the port registers are not balanced again. A round that
+# fails leaves the main round's database and parasitics as the stage's
+# result, and the failure is reported.
+
+source flow/common/config.tcl
+source flow/$block/setup.tcl
+source flow/common/corners.tcl
+set_thread_count $threads
+set reports $build_dir/reports
+
+read_corners $repair_corners
+read_db $build_dir/5_eco_main.odb
+set ::clock_tree_built 1
+set early_spef $build_dir/5_eco_main.spef
+source flow/$block/parasitics.tcl
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $flow_dont_use
+unset_dont_use [get_lib_cells [hold_masters]]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/5_eco_main.spef
+}
+
+source flow/alu_top/eco_common.tcl
+source flow/alu_top/tile_strips.tcl
+source flow/alu_top/clock_balance.tcl
+source flow/alu_top/route_clock_balance.tcl
+source flow/alu_top/eco_clock.tcl
+set block_db [ord::get_db_block]
+set ::block_db $block_db
+set ::dbu [$block_db getDbUnitsPerMicron]
+set strips [tile_open_strips]
+if {[llength $strips] == 0} {
+  error "eco: the tile's abstract leaves no open strip"
+}
+block_tile_strips $strips
+define_process_corner -ext_model_index 0 X
+
+proc eco_copy_main {} {
+  # The main round's database and parasitics as the stage's result
+  foreach ext {odb spef} {
+    file copy -force $::build_dir/5_eco_main.$ext $::build_dir/5_eco.$ext.part
+  }
+  foreach ext {odb spef} {
+    file rename -force $::build_dir/5_eco.$ext.part $::build_dir/5_eco.$ext
+  }
+}
+
+lassign [eco_misses] setup_wns hold_wns electrical_misses
+set touch_up "not needed"
+set touch_up_figures {}
+if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
+  puts [format "eco: touch-up round for setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" $setup_wns $hold_wns $electrical_misses]
+  set status [catch {
+    eco_route_reserves
+    remove_fillers
+    global_route -start_incremental
+    set before_touch [eco_snapshot]
+    set_dont_use [get_lib_cells [hold_masters]]
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    unset_dont_use [get_lib_cells [hold_masters]]
+    set touch_clock [eco_clock_pin_slew 58.0]
+    # Setup: a larger drive where slew costs the path, then Vt swaps; the
+    # delay cells are kept from both, as in the main round
+    set_dont_touch [get_cells -filter "ref_name =~ HB*"]
+    set_dont_use [get_lib_cells [hold_masters]]
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap" -repair_tns 100 -verbose
+    unset_dont_use [get_lib_cells [hold_masters]]
+    unset_dont_touch [get_cells -filter "ref_name =~ HB*"]
+    report_corner_slack $repair_corners $reports/5_eco_slack_touch_setup.txt
+    puts "eco: touch-up, after setup repair [string trim [exec cat $reports/5_eco_slack_touch_setup.txt]]"
+    set touch_smaller [shrink_hold_cells]
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
+      -max_buffer_percent $eco_hold_buffer_percent -verbose
+    incr touch_smaller [shrink_hold_cells]
+    report_corner_slack $repair_corners $reports/5_eco_slack_touch_hold.txt
+    puts "eco: touch-up, after hold repair [string trim [exec cat $reports/5_eco_slack_touch_hold.txt]]"
+    # Setup again for the paths that the delay cells cost, then hold again:
+    # the setup repair also sizes cells up (43 on the tenth pass, with the
+    # Vt swaps alone asked for), which took FF hold from -24.8 ps to
+    # -41.3 ps (TNS -2,176 ps) in this round's first run, and the hold
+    # repair keeps the setup margin
+    set_dont_touch [get_cells -filter "ref_name =~ HB*"]
+    repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -repair_tns 100 -verbose
+    unset_dont_touch [get_cells -filter "ref_name =~ HB*"]
+    report_corner_slack $repair_corners $reports/5_eco_slack_touch_swaps.txt
+    puts "eco: touch-up, after the Vt swaps [string trim [exec cat $reports/5_eco_slack_touch_swaps.txt]]"
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
+      -max_buffer_percent $eco_hold_buffer_percent -verbose
+    report_corner_slack $repair_corners $reports/5_eco_slack_touch_final.txt
+    puts "eco: touch-up, after hold repair again [string trim [exec cat $reports/5_eco_slack_touch_final.txt]]"
+    eco_legalize $before_touch {}
+    set touch_figures [eco_route_changes $before_touch [dict create] touch_up]
+    set touch_antennas [eco_fill_write_extract 5_eco]
+    set touch_up_figures [list clock_pin_changes $touch_clock smaller_delay_cells $touch_smaller \
+      vt_swaps [lindex $touch_figures 0] changed_cells [lindex $touch_figures 1] \
+      rerouted_nets [lindex $touch_figures 2] router_violations [lindex $touch_figures 3] \
+      antenna_violations $touch_antennas]
+  } message]
+  if {$status} {
+    set touch_up "failed: [string map {"\n" " "} $message]"
+    puts "eco: TOUCH-UP ROUND FAILED, the main round's database and parasitics stand: $message"
+    foreach file [list $build_dir/5_eco.odb.part $build_dir/5_eco.spef.part] {
+      file delete -force $file
+    }
+    eco_copy_main
+  } else {
+    set touch_up "done"
+  }
+} else {
+  eco_copy_main
+}
+
+# After a failed touch-up the session's database is not the one written, so
+# the main round's figures stand for the stage
+if {[string match failed* $touch_up]} {
+  file copy -force $reports/5_eco_slack_main.txt $reports/5_eco_slack.txt
+  set channel [open $reports/5_eco_clock_tree.txt w]
+  puts $channel "not reported: the touch-up round failed; the final stage reports the written database"
+  close $channel
+} else {
+  report_corner_slack $repair_corners $reports/5_eco_slack.txt
+  report_clock_arrivals $repair_corners $reports/5_eco_clock_tree.txt
+}
+set channel [open $reports/5_eco.txt w]
+puts -nonewline $channel [exec cat $reports/5_eco_main.txt]
+puts $channel ""
+puts $channel "touch_up $touch_up"
+foreach {key value} $touch_up_figures {
+  puts $channel "touch_up_$key $value"
+}
+close $channel
+foreach file {5_eco_slack 5_eco_clock_tree 5_eco} {
+  puts "eco: [string trim [exec cat $reports/$file.txt]]"
+}
