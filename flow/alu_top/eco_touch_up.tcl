@@ -90,11 +90,13 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
     incr touch_smaller [shrink_hold_cells]
     report_corner_slack $repair_corners $reports/5_eco_slack_touch_hold.txt
     puts "eco: touch-up, after hold repair [string trim [exec cat $reports/5_eco_slack_touch_hold.txt]]"
-    # Setup again for the paths that the delay cells cost, then hold again:
-    # the setup repair also sizes cells up (43 on the tenth pass, with the
-    # Vt swaps alone asked for), which took FF hold from -24.8 ps to
-    # -41.3 ps (TNS -2,176 ps) in this round's first run, and the hold
-    # repair keeps the setup margin
+    # Setup again for the paths that the delay cells cost, then hold again,
+    # since the setup repair also sizes cells up (43 on the tenth pass,
+    # with the Vt swaps alone asked for) and the hold repair keeps the
+    # setup margin. On the tenth pass the hold repair above resized 46
+    # cells and took FF hold from -24.8 ps to -41.3 ps (TNS -2,176 ps) on
+    # the estimate, the second one left -41.5 ps (TNS -1,418 ps), and the
+    # extraction -25.1 ps (runs/026)
     set_dont_touch [get_cells -filter "ref_name =~ HB*"]
     repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -repair_tns 100 -verbose
     unset_dont_touch [get_cells -filter "ref_name =~ HB*"]

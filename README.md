@@ -53,8 +53,14 @@ database, a GDS and a whole sign-off run:
   global-route parasitics). Its detailed route, now a session of its own
   that a rerun of the stage resumes, ended with no violation; extracted,
   setup -66.1 ps (TNS -8.32 ns) and hold -31.1 ps at the fast corner,
-  before the ECO. The ECO of commit 1b8ae9e (shift-mode hold of the scan inputs, a
-  touch-up round on the fresh extraction) has not run yet.
+  before the ECO. Its ECO and final stage (`runs/026`, ECO of commit
+  7a55ea7, whose touch-up round runs in a session of its own) ended at
+  setup -72.5 ps at the slow corner (TNS -0.85 ns) and hold -25.1 ps at
+  the fast corner, extracted; every setup miss below -17.5 ps ends at an
+  SRAM pin (estimates on the typical-only SRAM model), on the BIST select
+  and write-data fan-out, where the fast corner's hold repair put
+  buffers ahead of groups of loads. The eighth pass stays the reference
+  database.
 - **Earlier top passes**: the third pass's whole run (`runs/016`) had setup
   -381.0 ps, port skew 88.9 ps and IR drop 16.1% and 17.9%. Passes four to
   seven (`runs/017` to `runs/021`) rebuilt the grid (M8 and M9 meshes, M7
@@ -143,7 +149,7 @@ platform files are used where they lie (`$PDK_ROOT`, `$FLOW_HOME`).
 | `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the clock-gate check of the RTL (scripts/clock_gate_check.py), the tile through placement with its flow and floorplan checks, early sign-off of both levels, and the project's own checks on damaged inputs |
 | `make tile-place`, `make tile-views` | the tile through placement, and its LEF and Liberty views |
 | `make top-place` | the top through placement |
-| `make tile-final`, `make top-final` | a level through the clock tree, routing, the timing ECO and the final database, GDS, netlist and parasitics; give `NUM_THREADS` the level's recorded count (tile 6, top 12), since placement and routing depend on it. The top's route stage writes its global route first and routes in detail in a session of its own, and a rerun on the same inputs and thread count resumes there (`runs/025`) |
+| `make tile-final`, `make top-final` | a level through the clock tree, routing, the timing ECO and the final database, GDS, netlist and parasitics; give `NUM_THREADS` the level's recorded count (tile 6, top 12), since placement and routing depend on it. The top's route stage writes its global route first and routes in detail in a session of its own, and a rerun on the same inputs and thread count resumes there (`runs/025`). Its ECO does the same: the main round writes `5_eco_main.odb` and its SPEF, and the touch-up round runs in a session of its own, where a rerun with an unchanged main round begins (`runs/026`) |
 | `make signoff` | both levels from a clean checkout to GDS at those thread counts, then the sign-off command and the project's own checks (scripts/run_signoff.sh) |
 | `signoff run signoff/alu_top.toml` | the whole sign-off of a level (the top's took 2 hours 10 minutes with 7 jobs, runs/023; the tile's 22 minutes with 4) |
 
