@@ -147,7 +147,48 @@ with ``PICTURE_LAYERS=M7`` at 1.6 um a pixel):
 Partial sign-off run
 --------------------
 
-SIGNOFF_RESULT_PLACEHOLDER
+``signoff run signoff/alu_top.toml -j 12 --only slack,clocks,electrical,ir
+--out build/signoff/alu_top_026`` on this final database, started 16:47
+UTC, without ``--record``. It had not reported a verdict when the
+session had to land (17:50 UTC): the command times the modes and corners
+one session after another, and by then it had finished ``func`` at SS,
+TT and FF, ``capture``, ``mbist`` and ``shift`` at TT and FF (``shift``
+at FF only), and was timing ``mbist`` at SS; ``capture`` and ``shift`` at
+SS, the clock checks and IR had not run. So no check of this pass is
+judged. Read from the command's own reports of the sessions that had
+finished (``timing/MODE/CORNER/setup.rpt``, ``hold.rpt``,
+``max_slew.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+     - Slew misses (``max_slew.rpt``)
+   * - func, SS
+     - -72.5 ps, BIST mode register into ``g_imem[1].u_imem.g_macro[2]``
+     - +8.3 ps
+     - 3 (``hdr_out_data[12]`` 323.5 ps)
+   * - func, TT
+     - +114.2 ps
+     - +7.6 ps
+     - 10
+   * - func, FF
+     - +167.0 ps
+     - -25.1 ps, BIST mode register into ``g_imem[0].u_imem.g_macro[2]``
+     - 19 (``hdr_out_data[760]`` SE 341.6 ps)
+   * - capture and mbist, TT and FF; shift, FF
+     - as func at the same corner (shift: +8.69 ns)
+     - as func at the same corner
+     - not read
+
+The setup and hold misses are the flow's own (-72.5 ps, -25.1 ps). The
+eighth and ninth passes missed shift-mode hold from the reset and scan
+inputs (-44.8 and -36.3 ps at SS; -22.9 ps at FF on the ninth). At FF
+this pass's worst shift-mode hold path is the function mode's (-25.1 ps,
+the BIST register into an SRAM), so no reset or scan input is the worst
+there; shift at SS was not read.
 
 What this pass shows, and next
 ------------------------------

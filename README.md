@@ -59,7 +59,9 @@ database, a GDS and a whole sign-off run:
   the fast corner, extracted; every setup miss below -17.5 ps ends at an
   SRAM pin (estimates on the typical-only SRAM model), on the BIST select
   and write-data fan-out, where the fast corner's hold repair put
-  buffers ahead of groups of loads. The eighth pass stays the reference
+  buffers ahead of groups of loads. A partial sign-off run had judged no
+  check when the session landed; the timing sessions it had finished give
+  the same -72.5 ps and -25.1 ps. The eighth pass stays the reference
   database.
 - **Earlier top passes**: the third pass's whole run (`runs/016`) had setup
   -381.0 ps, port skew 88.9 ps and IR drop 16.1% and 17.9%. Passes four to
