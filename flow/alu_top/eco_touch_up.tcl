@@ -61,6 +61,62 @@ proc eco_copy_main {} {
   }
 }
 
+# SRAM clock pins at the end of a long wire
+# The tree builder hangs some SRAMs on a leaf buffer on the far side of the
+# SRAM row. On the tenth pass's final database g_imem[0] macro[2]'s clock
+# pin lay 125 um of wire from its one-load leaf buffer, around the macro,
+# and saw 238.6 ps of slew and 105.0 ps of wire delay at the slow corner:
+# it was clocked at 843.3 ps against clk's mean of 750.7 ps, 127 ps after
+# the BIST mode register that feeds its write-data selects. Hold repair
+# then delayed those selects (-25.1 ps at the fast corner all the same),
+# and the same delay cells took the select into g_imem[1] macro[2] to
+# -72.5 ps of setup at the slow corner (runs/026). A clock buffer halfway
+# along the wire, in the channel that the pin faces, halves its delay: in
+# an OpenSTA session on that database with placement parasitics, one at
+# g_imem[0] macro[2] took its clock 29 ps earlier at the slow corner and
+# 43 ps at the fast one, and its clock slew from 261 ps to 83 ps. The hold
+# cells that the earlier clock leaves in surplus are made smaller below.
+proc eco_sram_clock_repeaters {min_distance_um channel_offset_um} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] ne $::sram_master} {
+      continue
+    }
+    set term [$inst findITerm clk]
+    if {$term eq "NULL"} {
+      error "eco: [$inst getName] has no clock pin"
+    }
+    set driver [eco_clock_driver $term]
+    if {$driver eq ""} {
+      error "eco: [$inst getName] has no driven clock pin"
+    }
+    set pin_box [$term getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::dbu}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $::dbu}]
+    set driver_box [$driver getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0 / $::dbu}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0 / $::dbu}]
+    set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+    if {$distance <= $min_distance_um} {
+      continue
+    }
+    set macro_box [$inst getBBox]
+    set side [expr {$pin_x * $::dbu > ([$macro_box xMin] + [$macro_box xMax]) / 2.0 ? 1 : -1}]
+    set x [expr {$pin_x + $side * $channel_offset_um}]
+    set y [expr {($pin_y + $driver_y) / 2.0}]
+    set net [$term getNet]
+    insert_buffer -net [get_nets [string map {\\ ""} [$net getName]]] -load_pins [get_pins [gr_pin_name $term]] \
+      -buffer_cell [cell_name BUFx12 $::clock_vt] -location [list $x $y] \
+      -buffer_name eco_sram_clock_$count -net_name eco_sram_clock_net_$count
+    puts [format "eco: %s's clock pin lies %.1f um from %s; eco_sram_clock_%d at (%.1f, %.1f)" \
+      [$inst getName] $distance [$driver getName] $count $x $y]
+    incr count
+  }
+  return $count
+}
+
 lassign [eco_misses] setup_wns hold_wns electrical_misses
 set touch_up "not needed"
 set touch_up_figures {}
@@ -71,6 +127,9 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
     remove_fillers
     global_route -start_incremental
     set before_touch [eco_snapshot]
+    set sram_repeaters [eco_sram_clock_repeaters 80.0 10.0]
+    report_corner_slack $repair_corners $reports/5_eco_slack_touch_sram_clock.txt
+    puts "eco: touch-up, $sram_repeaters SRAM clock buffers [string trim [exec cat $reports/5_eco_slack_touch_sram_clock.txt]]"
     set_dont_use [get_lib_cells [hold_masters]]
     repair_design -slew_margin 10 -cap_margin 10 -verbose
     unset_dont_use [get_lib_cells [hold_masters]]
@@ -104,12 +163,15 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
     puts "eco: touch-up, after the Vt swaps [string trim [exec cat $reports/5_eco_slack_touch_swaps.txt]]"
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
       -max_buffer_percent $eco_hold_buffer_percent -verbose
+    # Delay cells left in surplus by the earlier SRAM clocks and by this
+    # last hold repair, one size smaller where setup still misses
+    incr touch_smaller [shrink_hold_cells]
     report_corner_slack $repair_corners $reports/5_eco_slack_touch_final.txt
-    puts "eco: touch-up, after hold repair again [string trim [exec cat $reports/5_eco_slack_touch_final.txt]]"
+    puts "eco: touch-up, after hold repair again and smaller delay cells [string trim [exec cat $reports/5_eco_slack_touch_final.txt]]"
     eco_legalize $before_touch {}
     set touch_figures [eco_route_changes $before_touch [dict create] touch_up]
     set touch_antennas [eco_fill_write_extract 5_eco]
-    set touch_up_figures [list clock_pin_changes $touch_clock smaller_delay_cells $touch_smaller \
+    set touch_up_figures [list sram_clock_buffers $sram_repeaters clock_pin_changes $touch_clock smaller_delay_cells $touch_smaller \
       vt_swaps [lindex $touch_figures 0] changed_cells [lindex $touch_figures 1] \
       rerouted_nets [lindex $touch_figures 2] router_violations [lindex $touch_figures 3] \
       antenna_violations $touch_antennas]
