@@ -112,3 +112,44 @@ M7 of the final top (``scripts/layout_picture.tcl`` with
 ``PICTURE_LAYERS=M7`` at 1.6 um a pixel):
 
 .. image:: 028_top_final.png
+
+Project scripts on the final database
+-------------------------------------
+
+``scripts/flat_timing.tcl`` (8 sessions, one at a time) on the final
+netlist and SPEF with each tile bound to the tile's netlist and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (failing endpoints)
+     - Hold (failing endpoints)
+   * - func, capture, mbist at SS
+     - -6.1 ps (1: ``hdr_in_data[735]`` into ``in_header[735]``)
+     - +8.3 ps
+   * - func, capture, mbist at FF
+     - +185.6 ps
+     - -9.6 ps (23; worst ``hdr_in_data[129]`` into ``in_header[129]``)
+   * - shift at SS
+     - +8.28 ns
+     - -8.7 ps (2; ``scan_in[42]`` into ``g_tile[5].clk_en``)
+   * - shift at FF
+     - +8.70 ns
+     - -9.6 ps (24)
+
+No SRAM pin is among the worst any more. Across the tile boundary: hold
+out of the tiles -2.1 ps at FF (``g_tile[4]`` ``out_result[41]`` into
+``co_result[553]``), shift-mode hold into the tiles -7.7 ps at FF
+(``scan_in[14]`` into ``g_tile[3].u_tile/cont_t1[400]`` SI), as in
+``runs/027``. The script counts port budgets from the register nearest
+the mean of every register, tiles included, so its input figures differ
+from the flow's (-17.6 ps).
+
+``scripts/port_skew.tcl`` (func): unchanged from ``runs/027``, since the
+round does not touch the tiles' clocks. 140 tile port registers at SS
+(93 inputs of ``g_tile[2]``, 25 and 22 outputs of ``g_tile[4]`` and
+``g_tile[5]``) and 241 at FF (47 and 101 inputs of ``g_tile[2]`` and
+``g_tile[4]``, 93 outputs of ``g_tile[4]``) lie outside 41.7 ps, worst
+-54.6 ps at FF; ``g_tile[4]`` is clocked at 716.1 ps at SS against the
+top registers' 750.4 ps.

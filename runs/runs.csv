@@ -30,3 +30,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instance
 024,alu_top,ca70f71,final (ninth pass; top ECO rewritten; flow figures on the extraction; partial sign-off slack and electrical),-87.7,-269.2,-20.8,0,0,66059.0,91913,runs/024_top_ninth_pass_eco.rst
 025,alu_top,92ec393,route (tenth pass; 12 threads; tile rebuilt and signed off again; detailed route in its own session; extracted before the ECO),-66.1,-8322.8,-31.1,0,0,,,runs/025_top_tenth_pass.rst
 026,alu_top,7a55ea7,final (tenth pass; ECO main round then touch-up round in a session of its own; flow figures on the extraction),-72.5,-846.9,-25.1,0,0,66101.0,92289,runs/026_top_tenth_pass_eco.rst
+027,alu_top,7a55ea7,signoff (tenth pass; runs/026's database; stopped before its clock checks; IR passes; no verdict),-72.5,-833.2,-25.1,0,0,,92289,runs/027_top_tenth_pass_signoff.rst
+028,alu_top,1214a3d,final (tenth pass; touch-up round again with SRAM clock buffers; flow figures on the extraction),-17.6,-17.9,-7.3,0,0,66105.6,92299,runs/028_top_tenth_pass_sram_clock.rst

@@ -14,7 +14,7 @@ hardened once and placed eight times, and `alu_top` (the tiles, the ten
 SRAMs, the spine that broadcasts the header and collects the results, AXI and
 BIST).
 
-![Top, eighth pass, after its ECO, M7](runs/022_top_final.png)
+![Top, tenth pass, after its ECO with SRAM clock buffers, M7](runs/028_top_final.png)
 
 The tile is signed off; the top is not yet. Both levels have a routed
 database, a GDS and a whole sign-off run:
@@ -54,15 +54,19 @@ database, a GDS and a whole sign-off run:
   that a rerun of the stage resumes, ended with no violation; extracted,
   setup -66.1 ps (TNS -8.32 ns) and hold -31.1 ps at the fast corner,
   before the ECO. Its ECO and final stage (`runs/026`, ECO of commit
-  7a55ea7, whose touch-up round runs in a session of its own) ended at
-  setup -72.5 ps at the slow corner (TNS -0.85 ns) and hold -25.1 ps at
-  the fast corner, extracted; every setup miss below -17.5 ps ends at an
-  SRAM pin (estimates on the typical-only SRAM model), on the BIST select
-  and write-data fan-out, where the fast corner's hold repair put
-  buffers ahead of groups of loads. A partial sign-off run had judged no
-  check when the session landed; the timing sessions it had finished give
-  the same -72.5 ps and -25.1 ps. The eighth pass stays the reference
-  database.
+  7a55ea7) ended at setup -72.5 ps at the slow corner and hold -25.1 ps
+  at the fast corner, at SRAM write-data pins (estimates on the
+  typical-only SRAM model); a sign-off run of that database (`runs/027`,
+  stopped before its clock checks) passed IR drop (VDD 1.57%, VSS 1.70%
+  against 1.8%), LVS, DRC (sample), grid, power, routing and the function
+  checks, and left slack and electrical open. Three SRAMs hung at the end
+  of 97 to 126 um of clock wire, one of them clocked 127 ps after the BIST
+  register that feeds it. The touch-up round of commit 1214a3d puts a
+  clock buffer halfway along each such wire (`runs/028`): the final
+  database has setup -17.6 ps at the slow corner (one endpoint, an input
+  port) and hold -7.3 ps at the fast corner (TNS -29.4 ps), extracted,
+  and the project's flat timing -6.1 ps and -9.6 ps, with no SRAM pin
+  among the worst. SIGNOFF_028_PLACEHOLDER
 - **Earlier top passes**: the third pass's whole run (`runs/016`) had setup
   -381.0 ps, port skew 88.9 ps and IR drop 16.1% and 17.9%. Passes four to
   seven (`runs/017` to `runs/021`) rebuilt the grid (M8 and M9 meshes, M7
