@@ -153,3 +153,68 @@ round does not touch the tiles' clocks. 140 tile port registers at SS
 ``g_tile[4]``, 93 outputs of ``g_tile[4]``) lie outside 41.7 ps, worst
 -54.6 ps at FF; ``g_tile[4]`` is clocked at 716.1 ps at SS against the
 top registers' 750.4 ps.
+
+Sign-off run
+------------
+
+``signoff run signoff/alu_top.toml -j 8 --record`` on this final
+database, from a checkout of commit 1214a3d, started 21:26 UTC. The
+command times one mode and corner at a time, and ``runs/027`` showed its
+IR and clock checks taking another two hours after the timing, so
+``--only ir`` and ``--only clocks`` runs (own ``--out`` folders, 4 jobs
+each) were started beside it at 23:06 UTC. What had reported when the
+session landed is below; the verdict, IR, clocks and the record were
+still to come, and ``runs/signoff.csv`` holds no figures of this run.
+
+.. code-block:: text
+
+   PASS  lock, size, design, coverage, structure, bench, equiv, gatesim,
+         rtl, placement, mutants (one survivor, as before), lvs, drc,
+         crossings, grid, macros
+   N/A   frozen, rebuilt, antenna
+
+Read from the run's own timing reports (``timing/MODE/CORNER/sta.tsv``
+and ``max_slew.rpt``, every mode and corner but capture at FF, which
+had not finished), before its checks judged them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+   * - func, capture, mbist at SS
+     - **-15.3 ps** (1 endpoint: ``hdr_in_data[735]`` into
+       ``in_header[735]``)
+     - +8.3 ps
+   * - func, capture, mbist at TT
+     - +114.6 ps
+     - +7.5 ps
+   * - func, mbist, shift at FF
+     - +166.4 ps (shift +8.70 ns)
+     - **-7.3 ps** (11 endpoints: ``bist_chip_enable`` into
+       ``g_imem[1].u_imem.g_macro[3]`` ``ce_in``, ``u_cfg_regs``'s
+       ``capture_word[37]`` into ``staging[1160]`` SI -5.0 ps, and SRAM
+       write-data and chip-enable pins to -4.8 ps)
+   * - shift at SS and TT
+     - +8.28 ns, +8.55 ns
+     - +1.0 ps, +7.5 ps
+
+Slew: 3, 10 and 19 lines in ``max_slew.rpt`` at SS, TT and FF, the same
+pins as in ``runs/027`` (``hdr_out_data[12]`` 323.5 ps at SS, the output
+bank's scan enables at FF, worst 340.1 ps); no capacitance miss.
+
+What this pass shows, and next
+------------------------------
+
+- The SRAM clock buffers took the slow corner's setup from -72.5 ps to
+  -15.3 ps and the fast corner's hold from -25.1 ps to -7.3 ps in the
+  command's own timing, with three buffers and 211 changed cells; the
+  BIST select is no longer the worst path.
+- Left: one input (``hdr_in_data[735]``, -15.3 ps), eleven hold endpoints
+  at FF up to -7.3 ps, the output bank's scan-enable and two output slews
+  (up to 340.1 ps against 320 ps), and the tiles' clock arrival in flat
+  timing (``g_tile[4]`` and ``g_tile[5]`` 29 to 34 ps early at SS, 140
+  port registers outside the window). The tiles' clocks and the scan
+  enable's fan-out at the output bank belong in the ECO's main round.
+- The ECO stage needs about 32 GB while its touch-up session runs.

@@ -66,7 +66,12 @@ database, a GDS and a whole sign-off run:
   database has setup -17.6 ps at the slow corner (one endpoint, an input
   port) and hold -7.3 ps at the fast corner (TNS -29.4 ps), extracted,
   and the project's flat timing -6.1 ps and -9.6 ps, with no SRAM pin
-  among the worst. SIGNOFF_028_PLACEHOLDER
+  among the worst. Its whole sign-off run had not ended when the session
+  landed; its own timing reports read setup -15.3 ps at the slow corner
+  (one input, `hdr_in_data[735]`) and hold -7.3 ps at the fast corner (11
+  endpoints), and LVS, DRC (sample), grid, macros, crossings and the
+  function checks pass. This database is the pass's result; the eighth
+  pass (`runs/023`) stays the last with a whole sign-off verdict.
 - **Earlier top passes**: the third pass's whole run (`runs/016`) had setup
   -381.0 ps, port skew 88.9 ps and IR drop 16.1% and 17.9%. Passes four to
   seven (`runs/017` to `runs/021`) rebuilt the grid (M8 and M9 meshes, M7
@@ -122,18 +127,18 @@ RTL changes after the freeze, each with the report that asked for it:
 | Tile instances | 26,000 planned | 19,704 without fill (17,346 at synthesis) | runs/011 |
 | Tile utilization | 50% at the start | 54.6% routed | runs/011 |
 | Tile SLVT share | at most 25% | 7.9% | scripts/vt_share.py on the database of runs/011 |
-| Top sign-off | SIGNOFF PASS | FAIL (eighth pass: 23 passed, 3 failed, 4 open); FAIL (third pass) | runs/023; runs/016 |
-| Top setup slack, slow corner, routed | at least 0 | -22.6 ps (37 endpoints) sign-off, eighth pass; -381.0 ps sign-off, third pass | runs/023; runs/016 |
-| Top hold slack, routed | at least 0 | -1.9 ps (function, fast corner), -44.8 ps (shift mode, reset pins), -13.5 ps (BIST mode, mbist_start) sign-off, eighth pass; -66.3 ps sign-off, third pass | runs/023; runs/016 |
-| Top slew and capacitance | at most 320 ps, 92.16 fF | 95 slew misses at the slow corner, worst 376.4 ps, no capacitance miss (eighth pass, sign-off); 41 slew and 9 capacitance misses (third pass, sign-off) | runs/023; runs/016 |
+| Top sign-off | SIGNOFF PASS | FAIL (eighth pass: 23 passed, 3 failed, 4 open); tenth pass: every check but clocks judged on runs/026's database, slack and electrical open, IR passes (runs/027), and the run on runs/028's database not ended; FAIL (third pass) | runs/023; runs/027, runs/028; runs/016 |
+| Top setup slack, slow corner, routed | at least 0 | -15.3 ps (1 endpoint, an input) in the sign-off run's timing report, tenth pass after SRAM clock buffers; -72.5 ps sign-off, tenth pass before them; -22.6 ps sign-off, eighth pass; -381.0 ps sign-off, third pass | runs/028; runs/027; runs/023; runs/016 |
+| Top hold slack, routed | at least 0 | -7.3 ps (fast corner, 11 endpoints), shift mode met at the slow corner, in the sign-off run's timing reports, tenth pass after SRAM clock buffers; -25.1 ps sign-off, tenth pass before them; -1.9 ps (function, fast corner), -44.8 ps (shift mode, reset pins), -13.5 ps (BIST mode, mbist_start) sign-off, eighth pass; -66.3 ps sign-off, third pass | runs/028; runs/027; runs/023; runs/016 |
+| Top slew and capacitance | at most 320 ps, 92.16 fF | 2 slew misses at the slow corner (323.5 ps), 18 at the fast corner (worst 341.6 ps, output bank's scan enable), no capacitance miss (tenth pass, sign-off; the same pins after the SRAM clock buffers, worst 340.1 ps); 95 slew misses at the slow corner, worst 376.4 ps (eighth pass, sign-off); 41 slew and 9 capacitance misses (third pass, sign-off) | runs/027, runs/028; runs/023; runs/016 |
 | Top port-register window, slow corner | at most 41.7 ps | 59.6 ps, spine_enable alone (eighth pass, sign-off); 88.9 ps (third pass, sign-off) | runs/023; runs/016 |
-| Tile port registers against the top's, slow corner | within 41.7 ps | 4,623 outside (tiles clocked 726 to 810 ps against a top mean of 739 ps) | scripts/port_skew.tcl, runs/014 |
-| Top static IR drop at the peak workload | at most 1.8% | 1.443% (VDD), 1.881% (VSS) (eighth pass, sign-off); 16.1% and 17.9% (third pass, sign-off) | runs/023; runs/016, fed at the bump map's points |
+| Tile port registers against the top's, slow corner | within 41.7 ps | 140 outside (241 at the fast corner; g_tile[4] and g_tile[5] clocked at 716 and 722 ps against a top mean of 750 ps), tenth pass; 4,623 outside, third pass | scripts/port_skew.tcl, runs/028; runs/014 |
+| Top static IR drop at the peak workload | at most 1.8% | 1.57% (VDD), 1.70% (VSS) (tenth pass, sign-off of runs/026's database); 1.443% (VDD), 1.881% (VSS) (eighth pass, sign-off); 16.1% and 17.9% (third pass, sign-off) | runs/027; runs/023; runs/016, fed at the bump map's points |
 | Top power at the peak workload | | 194.1 mW (eighth pass; tiles counted at 14.81 mW each); 283.9 mW (third pass) | runs/023; runs/016, over the traffic window |
-| Top DRC and routing | clean | DRC 0 in the command's sample of 300 of 1,500 windows, routing clean (eighth pass, sign-off); 1 router violation (third pass) | runs/023; runs/016 |
-| Top LVS | clean | clean (eighth pass, sign-off; third pass) | runs/023; runs/016 |
+| Top DRC and routing | clean | DRC and routing pass (tenth pass, sign-off of runs/026's database; DRC passes on runs/028's too); DRC 0 in the command's sample of 300 of 1,500 windows, routing clean (eighth pass, sign-off); 1 router violation (third pass) | runs/023; runs/016 |
+| Top LVS | clean | clean (tenth pass, sign-off, both databases; eighth pass; third pass) | runs/027, runs/028; runs/023; runs/016 |
 | Top global-route overflow | none | 0 (second, third and fourth pass); 303 (fifth pass); 0 (sixth, seventh, eighth and tenth pass) | runs/012, runs/014, runs/017; runs/019; runs/020, runs/021, runs/022, runs/025 |
-| Top SLVT share | at most 25% | 4.0% (second pass), 2.5% (third pass) | scripts/vt_share.py, runs/013, runs/014 |
+| Top SLVT share | at most 25% | 1.4% (tenth pass, flow report); 4.0% (second pass), 2.5% (third pass) | runs/028; scripts/vt_share.py, runs/013, runs/014 |
 | Top die | whole even bump pitches | 500 x 300 um (10 x 6) | runs/002 |
 | Idle to peak standard-cell power | at most 15% | 1.3% (3.06 against 227.4 mW; tiles 0.3%, top 2.6%) | scripts/power_ratio.py on the final databases of runs/011 and runs/013 |
 | Scan chains shift end to end | every chain | tile 4 of 4 (runs/011); top 48 of 48 (runs/013, runs/014) | scripts/scan_flush.py |
