@@ -163,15 +163,26 @@ command times one mode and corner at a time, and ``runs/027`` showed its
 IR and clock checks taking another two hours after the timing, so
 ``--only ir`` and ``--only clocks`` runs (own ``--out`` folders, 4 jobs
 each) were started beside it at 23:06 UTC. What had reported when the
-session landed is below; the verdict, IR, clocks and the record were
-still to come, and ``runs/signoff.csv`` holds no figures of this run.
+session landed is below (slack and electrical judged at 23:33 UTC);
+IR, clocks, routing, levels, the verdict and the record were still to
+come, and ``runs/signoff.csv`` holds no figures of this run.
 
 .. code-block:: text
 
    PASS  lock, size, design, coverage, structure, bench, equiv, gatesim,
          rtl, placement, mutants (one survivor, as before), lvs, drc,
-         crossings, grid, macros
+         crossings, grid, macros, parasitics, corners
    N/A   frozen, rebuilt, antenna
+   OPEN  electrical   13 of 25 items passed
+         slew/SS: 2 pins over, hdr_out_data[12] 323.5 ps, scan_out[35] 320.2 ps (at most 320)
+         slew/TT: 9 pins over, hdr_out_data[760] SE 323.4 ps
+         slew/FF: 18 pins over, hdr_out_data[760] SE 340.1 ps (each mode alike)
+   OPEN  slack        65 of 72 items passed
+         setup/func/SS: -15.3 ps, hdr_in_data[735] to in_header[735]; 1 of 40,110 endpoints
+           (capture and mbist alike)
+         hold/func/FF: -7.3 ps, bist_chip_enable to g_imem[1].u_imem.g_macro[3] ce_in;
+           11 of 40,106 endpoints, 29.4 ps in all (shift, capture and mbist at FF alike)
+         hold/shift/SS: passes (it missed by 1.0 ps in runs/027)
 
 Read from the run's own timing reports (``timing/MODE/CORNER/sta.tsv``
 and ``max_slew.rpt``, every mode and corner but capture at FF, which

@@ -67,10 +67,13 @@ database, a GDS and a whole sign-off run:
   port) and hold -7.3 ps at the fast corner (TNS -29.4 ps), extracted,
   and the project's flat timing -6.1 ps and -9.6 ps, with no SRAM pin
   among the worst. Its whole sign-off run had not ended when the session
-  landed; its own timing reports read setup -15.3 ps at the slow corner
+  landed. It had judged slack open at setup -15.3 ps at the slow corner
   (one input, `hdr_in_data[735]`) and hold -7.3 ps at the fast corner (11
-  endpoints), and LVS, DRC (sample), grid, macros, crossings and the
-  function checks pass. This database is the pass's result; the eighth
+  endpoints, SRAM chip-enable and write-data pins and one scan input),
+  electrical open (2 slew misses at the slow corner, 18 at the fast, worst
+  340.1 ps), and LVS, DRC (sample), grid, macros, crossings, parasitics
+  and the function checks passed; IR and the clock checks had not
+  reported. This database is the pass's result; the eighth
   pass (`runs/023`) stays the last with a whole sign-off verdict.
 - **Earlier top passes**: the third pass's whole run (`runs/016`) had setup
   -381.0 ps, port skew 88.9 ps and IR drop 16.1% and 17.9%. Passes four to
@@ -128,8 +131,8 @@ RTL changes after the freeze, each with the report that asked for it:
 | Tile utilization | 50% at the start | 54.6% routed | runs/011 |
 | Tile SLVT share | at most 25% | 7.9% | scripts/vt_share.py on the database of runs/011 |
 | Top sign-off | SIGNOFF PASS | FAIL (eighth pass: 23 passed, 3 failed, 4 open); tenth pass: every check but clocks judged on runs/026's database, slack and electrical open, IR passes (runs/027), and the run on runs/028's database not ended; FAIL (third pass) | runs/023; runs/027, runs/028; runs/016 |
-| Top setup slack, slow corner, routed | at least 0 | -15.3 ps (1 endpoint, an input) in the sign-off run's timing report, tenth pass after SRAM clock buffers; -72.5 ps sign-off, tenth pass before them; -22.6 ps sign-off, eighth pass; -381.0 ps sign-off, third pass | runs/028; runs/027; runs/023; runs/016 |
-| Top hold slack, routed | at least 0 | -7.3 ps (fast corner, 11 endpoints), shift mode met at the slow corner, in the sign-off run's timing reports, tenth pass after SRAM clock buffers; -25.1 ps sign-off, tenth pass before them; -1.9 ps (function, fast corner), -44.8 ps (shift mode, reset pins), -13.5 ps (BIST mode, mbist_start) sign-off, eighth pass; -66.3 ps sign-off, third pass | runs/028; runs/027; runs/023; runs/016 |
+| Top setup slack, slow corner, routed | at least 0 | -15.3 ps (1 endpoint, an input) sign-off, tenth pass after SRAM clock buffers; -72.5 ps sign-off, tenth pass before them; -22.6 ps sign-off, eighth pass; -381.0 ps sign-off, third pass | runs/028; runs/027; runs/023; runs/016 |
+| Top hold slack, routed | at least 0 | -7.3 ps (fast corner, 11 endpoints), shift mode passes at the slow corner, sign-off, tenth pass after SRAM clock buffers; -25.1 ps sign-off, tenth pass before them; -1.9 ps (function, fast corner), -44.8 ps (shift mode, reset pins), -13.5 ps (BIST mode, mbist_start) sign-off, eighth pass; -66.3 ps sign-off, third pass | runs/028; runs/027; runs/023; runs/016 |
 | Top slew and capacitance | at most 320 ps, 92.16 fF | 2 slew misses at the slow corner (323.5 ps), 18 at the fast corner (worst 341.6 ps, output bank's scan enable), no capacitance miss (tenth pass, sign-off; the same pins after the SRAM clock buffers, worst 340.1 ps); 95 slew misses at the slow corner, worst 376.4 ps (eighth pass, sign-off); 41 slew and 9 capacitance misses (third pass, sign-off) | runs/027, runs/028; runs/023; runs/016 |
 | Top port-register window, slow corner | at most 41.7 ps | 59.6 ps, spine_enable alone (eighth pass, sign-off); 88.9 ps (third pass, sign-off) | runs/023; runs/016 |
 | Tile port registers against the top's, slow corner | within 41.7 ps | 140 outside (241 at the fast corner; g_tile[4] and g_tile[5] clocked at 716 and 722 ps against a top mean of 750 ps), tenth pass; 4,623 outside, third pass | scripts/port_skew.tcl, runs/028; runs/014 |
