@@ -162,10 +162,12 @@ database, from a checkout of commit 1214a3d, started 21:26 UTC. The
 command times one mode and corner at a time, and ``runs/027`` showed its
 IR and clock checks taking another two hours after the timing, so
 ``--only ir`` and ``--only clocks`` runs (own ``--out`` folders, 4 jobs
-each) were started beside it at 23:06 UTC. What had reported when the
+each) were started beside it at 23:06 UTC. The IR run passed at 23:42
+UTC (``PASS ir 2 of 2``, ``build/signoff/alu_top_028_ir``): VDD 1.57%
+(11.0 mV), VSS 1.69% (11.9 mV) against 1.8%, the same as ``runs/027``.
+The clocks run had not reported. What had reported when the
 session landed is below (slack and electrical judged at 23:33 UTC);
-IR, clocks, routing, levels, the verdict and the record were still to
-come, and ``runs/signoff.csv`` holds no figures of this run.
+clocks, routing, levels, the verdict and the record were still to come, and ``runs/signoff.csv`` holds no figures of this run.
 
 .. code-block:: text
 

@@ -72,8 +72,8 @@ database, a GDS and a whole sign-off run:
   endpoints, SRAM chip-enable and write-data pins and one scan input),
   electrical open (2 slew misses at the slow corner, 18 at the fast, worst
   340.1 ps), and LVS, DRC (sample), grid, macros, crossings, parasitics
-  and the function checks passed; IR and the clock checks had not
-  reported. This database is the pass's result; the eighth
+  and the function checks passed; an `--only ir` run passed (VDD 1.57%,
+  VSS 1.69%), and the clock checks had not reported. This database is the pass's result; the eighth
   pass (`runs/023`) stays the last with a whole sign-off verdict.
 - **Earlier top passes**: the third pass's whole run (`runs/016`) had setup
   -381.0 ps, port skew 88.9 ps and IR drop 16.1% and 17.9%. Passes four to
@@ -136,7 +136,7 @@ RTL changes after the freeze, each with the report that asked for it:
 | Top slew and capacitance | at most 320 ps, 92.16 fF | 2 slew misses at the slow corner (323.5 ps), 18 at the fast corner (worst 341.6 ps, output bank's scan enable), no capacitance miss (tenth pass, sign-off; the same pins after the SRAM clock buffers, worst 340.1 ps); 95 slew misses at the slow corner, worst 376.4 ps (eighth pass, sign-off); 41 slew and 9 capacitance misses (third pass, sign-off) | runs/027, runs/028; runs/023; runs/016 |
 | Top port-register window, slow corner | at most 41.7 ps | 59.6 ps, spine_enable alone (eighth pass, sign-off); 88.9 ps (third pass, sign-off) | runs/023; runs/016 |
 | Tile port registers against the top's, slow corner | within 41.7 ps | 140 outside (241 at the fast corner; g_tile[4] and g_tile[5] clocked at 716 and 722 ps against a top mean of 750 ps), tenth pass; 4,623 outside, third pass | scripts/port_skew.tcl, runs/028; runs/014 |
-| Top static IR drop at the peak workload | at most 1.8% | 1.57% (VDD), 1.70% (VSS) (tenth pass, sign-off of runs/026's database); 1.443% (VDD), 1.881% (VSS) (eighth pass, sign-off); 16.1% and 17.9% (third pass, sign-off) | runs/027; runs/023; runs/016, fed at the bump map's points |
+| Top static IR drop at the peak workload | at most 1.8% | 1.57% (VDD), 1.69% (VSS) (tenth pass after SRAM clock buffers, sign-off `--only ir`); 1.57% and 1.70% (tenth pass, sign-off of runs/026's database); 1.443% (VDD), 1.881% (VSS) (eighth pass, sign-off); 16.1% and 17.9% (third pass, sign-off) | runs/028; runs/027; runs/023; runs/016, fed at the bump map's points |
 | Top power at the peak workload | | 194.1 mW (eighth pass; tiles counted at 14.81 mW each); 283.9 mW (third pass) | runs/023; runs/016, over the traffic window |
 | Top DRC and routing | clean | DRC and routing pass (tenth pass, sign-off of runs/026's database; DRC passes on runs/028's too); DRC 0 in the command's sample of 300 of 1,500 windows, routing clean (eighth pass, sign-off); 1 router violation (third pass) | runs/023; runs/016 |
 | Top LVS | clean | clean (tenth pass, sign-off, both databases; eighth pass; third pass) | runs/027, runs/028; runs/023; runs/016 |
