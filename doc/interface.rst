@@ -48,8 +48,10 @@ The qualified hit of a table is ``hdr_in_valid`` and its ``match_hit`` and its
 memory is read at edge P+1 only when its qualified hit is 1.
 
 A ``CTRL`` write that the core takes at edge k applies to every header sampled
-from edge k+1 on. The write's B response is loaded after k, so every header
-that you present after you have seen the response uses the new enables.
+from edge k+1 on. The core takes an access at an edge k after its last channel
+handshake and before its response is loaded, and you cannot rely on which;
+headers sampled in between may use the old or the new enables. Every header
+that you present after you have seen the B response uses the new enables.
 
 AXI4-Lite slave
 ---------------
@@ -76,8 +78,9 @@ AW and W, R for AR), so the slave holds at most one write and one read. AW and
 W can arrive in either order or together. The ready of a channel goes high
 again at the ``axi`` edge of the response handshake.
 
-With nothing else in flight, when the later of AW and W completes at ``axi``
-edge a, ``axi_bvalid`` is high from ``axi`` edge a+2. When AR completes at a,
+With nothing else in flight (a response that waits only for its ready does
+not count), when the later of AW and W completes at ``axi`` edge a,
+``axi_bvalid`` is high from ``axi`` edge a+2. When AR completes at a,
 ``axi_rvalid`` is high from a+3, because the core registers the read select
 twice.
 
@@ -86,10 +89,11 @@ Requests that meet
 
 A complete write and a read held at the same time are served in turn: the
 write first after an AXI reset, afterwards the kind that was not served last.
-The second response comes two or three ``axi`` cycles after the first. A read and a
-write of the same register held together therefore return the old or the new
-value according to that turn, so the order is free. If you need a fixed order,
-wait for the B response before you issue the read.
+The first is served with its own latency, from a+2 for a write and from a+3
+for a read. The second response comes two or three ``axi`` cycles after the
+first. A read and a write of the same register held together therefore return
+the old or the new value according to that turn, so the order is free. If you
+need a fixed order, wait for the B response before you issue the read.
 
 A ``CMD`` write is answered after the core has decided it. When the response
 is OKAY, the command is pending, or already done, at the edge at which
@@ -98,10 +102,11 @@ is OKAY, the command is pending, or already done, at the edge at which
 Commands
 --------
 
-A commit or read-back that the core takes at edge k is pending after k. It
-executes at the first edge from k+1 on at which stage 1 does not read its
-memory (no valid header in stage 1, or that header's qualified hit of this
-table is 0). A header that reads the same memory at that edge has priority.
+A commit or read-back is taken at an edge k as described under Header path,
+and it is pending after k. It executes at the first edge from k+1 on at which
+stage 1 does not read its memory (no valid header in stage 1, or that header's
+qualified hit of this table is 0). A header that reads the same memory at that
+edge has priority.
 
 * A commit stops pending at the edge at which it executes. A header whose
   read is at that edge or earlier sees the old word, a later one the new word.
@@ -154,13 +159,16 @@ Let P be the first edge that samples ``rst_n`` low.
      - the synchronized reset rises and blocks the AXI slave
    * - P+2 or P+3
      - the readies are low from the first ``axi`` edge at or after P+2
-   * - P+3
+   * - P+5
      - the last header that leaves normally is sampled here or earlier
-   * - P+4 to P+12
+   * - P+6 to P+12
      - headers sampled here are lost in the pipeline
    * - P+13 onward
      - the core logic is cleared at every edge until the reset has ended;
        ``hdr_out_valid`` is low
+
+Up to edge P+12 the core works as usual: headers sampled up to P+12 read the
+memories, and a pending command executes by the usual rule.
 
 Let P' be the first edge that samples ``rst_n`` high again. The core logic is
 cleared up to edge P'+12. The first header that is taken is the one sampled at
@@ -173,15 +181,18 @@ register loaded before the core is cleared.
 AXI reset
 ~~~~~~~~~
 
-Let Q be the first ``axi`` edge that samples ``axi_rst_n`` low. The
-synchronized reset rises after Q+1 and clears the slave at every ``axi`` edge
-from Q+2 on. Transfers that complete at Q+1 and Q+2 are dropped, as is every
-access that has no response yet, and the readies are low after Q+2. In the
-core, the pending command and the handshake are cleared, and no command is
-granted, from the ``clk`` cycle after Q+1 until the reset ends.
+Let Q be the first ``axi`` edge that samples ``axi_rst_n`` low. Offsets from
+Q and Q' count ``axi`` edges. The synchronized reset rises after Q+1 and
+clears the slave at every ``axi`` edge from Q+2 on. Transfers that complete at
+Q+1 and Q+2 are dropped, as is every access that has no response yet, and the
+readies are low after Q+2. In the core, the pending command and the handshake
+are cleared from the ``clk`` cycle after Q+1 until the reset ends. No command
+executes at any ``clk`` edge after ``axi`` edge Q+1 until the reset has ended.
 
 Let Q' be the first ``axi`` edge that samples ``axi_rst_n`` high again. The
 readies go high at Q'+2, so the first transfer can complete at Q'+3.
+``axi_rst_n`` must be sampled low at two ``axi`` edges or more, so that Q' is
+Q+2 or later; holding it low for three ``axi_clk`` cycles ensures this.
 
 Memory BIST
 -----------
@@ -195,27 +206,32 @@ Memory BIST
      - sampled at ``axi`` edges; static in each mode
    * - ``mbist_start``
      - a rising edge sampled at an ``axi`` edge, with ``mbist_mode`` high,
-       starts a test; a new rising edge during a test restarts it
+       starts a test; a new rising edge during a test restarts it.
+       ``mbist_start`` that is already high at m starts a test there (s is m).
    * - ``mbist_done``
      - high from the end of a test until ``mbist_mode`` falls or the next start;
        low while ``mbist_mode`` is low
    * - ``mbist_fail``
      - high only together with ``mbist_done``, when a macro read wrong
 
-Let m be the ``axi`` edge that samples ``mbist_mode`` high. The core enters
-``mbist`` mode after edge m+1, and a header sampled at m+1 or later gets
-no-ops. The table enables and a pending command are cleared at m+2.
+Offsets from m, s and f count ``clk`` edges. Let m be the ``axi`` edge that
+samples ``mbist_mode`` high. The core enters ``mbist`` mode after edge m+1,
+and a header sampled at m+1 or later gets no-ops. The table enables and a
+pending command are cleared at m+2.
 
 Let s be the ``axi`` edge that samples a rising ``mbist_start``. The March
 test runs from edge s+1 for 640 ``clk`` cycles. Each macro's wrapper reduces
-its compare over two edges, sixteen bits a group first, so ``mbist_done``
-rises at the first ``axi`` edge after the last compare has been taken, about
-646 ``clk`` edges after s. ``STATUS`` bits 25:16 collect the failing macros while the
-test runs and are final when ``mbist_done`` rises.
+its compare over two edges, sixteen bits a group first, and ``mbist_done`` is
+high from edge s+646. ``STATUS`` bits 25:16 collect the failing macros while
+the test runs and are final when ``mbist_done`` rises.
 
 Let f be the ``axi`` edge that samples ``mbist_mode`` low. ``mbist_done`` and
 ``mbist_fail`` fall after f. The core leaves ``mbist`` mode after edge f+1 and
 clears the results and any running test at f+2.
+
+A core reset ends a running test and clears its results; ``mbist`` mode
+follows the pin alone. A test cut short by a restart, by ``mbist_mode``
+falling or by a core reset leaves the memory contents undefined.
 
 Scan
 ----

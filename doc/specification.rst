@@ -318,7 +318,8 @@ Register map
    * - 0x10C
      - ``ID``
      - read only
-     - 0x414C01RR, where RR is ``SOURCE_REACH``
+     - 0x414C01RR, where RR is ``SOURCE_REACH`` as a binary byte (0x414C0120
+       at 32)
 
 .. list-table:: ``CMD``
    :header-rows: 1
@@ -336,8 +337,7 @@ Register map
      - ``op``
      - 1 commit, 2 read-back, 3 abort; 0 is refused with SLVERR
 
-The other bits are written as zero and read as zero. An abort does not change
-the value that ``CMD`` reads back.
+An abort does not change the value that ``CMD`` reads back.
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -388,6 +388,9 @@ the value that ``CMD`` reads back.
 
 Both enable bits are cleared when the block enters ``mbist`` mode and read as
 zero until it leaves it, so a header never runs the March background.
+
+Bits that a register's table does not list are ignored on write and read as
+zero.
 
 Memory BIST
 -----------
@@ -517,10 +520,11 @@ reset.
 No port accepts a transfer while the logic behind it is in reset:
 
 * Headers are dropped while the core domain is in reset. ``hdr_out_valid`` is
-  low for the whole core reset and until the first header taken after it has
-  passed the pipeline.
+  low from P+13, where P is the first edge that samples ``rst_n`` low, until
+  the first header taken after the reset has passed the pipeline.
 * The AXI slave holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low
-  while either domain is in reset, or is about to enter it.
+  while the core domain is in reset or about to enter it, and from Q+2 of an
+  AXI reset until Q'+2 (:doc:`interface` defines Q and Q').
 
 A core reset is applied in two steps, so an AXI access never reaches a core in
 reset. The synchronized ``rst_n`` first blocks the AXI slave from accepting.
@@ -534,8 +538,8 @@ AXI slave stays blocked until the core reset has ended. An accepted access
 that meets an AXI reset is dropped together with its response.
 
 Because of this delay, ``rst_n`` must be held low for at least 13 ``clk``
-cycles. Headers that enter in the cycles between the block and the core reset
-are lost in the pipeline, and :doc:`interface` gives the exact edges.
+cycles. Headers still in the pipeline when the core logic is cleared are
+lost, and :doc:`interface` gives the exact edges.
 
 Scan
 ----
