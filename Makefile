@@ -123,6 +123,27 @@ top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
 top-final: $(TOP)/6_final.odb
 
+# Hand-off views of the top from its final database: the abstract, a timing
+# model for each corner and the constraints of each mode, beside the netlist,
+# parasitics and GDS that the final stage writes
+MODES := func shift capture mbist
+HANDOFF := $(TOP)/views/alu_top.lef \
+	$(foreach corner,$(CORNERS),$(TOP)/views/alu_top_$(corner).lib) \
+	$(foreach mode,$(MODES),$(TOP)/views/alu_top_$(mode).sdc)
+.PHONY: handoff
+handoff: $(HANDOFF)
+	@for view in $(HANDOFF) $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds; do \
+		test -s $$view || { echo "handoff: $$view is missing"; exit 1; }; echo "handoff: $$view"; done
+
+$(TOP)/views/alu_top.lef: $(TOP)/stamps/views
+	$(call stage,alu_top,7_views_lef,env VIEW=lef $(OPENROAD) flow/common/views.tcl)
+
+$(TOP)/views/alu_top_%.lib: $(TOP)/stamps/views
+	$(call stage,alu_top,7_views_$*,env VIEW=$* VIEW_MODE=func $(OPENROAD) flow/common/views.tcl)
+
+$(TOP)/views/alu_top_%.sdc: $(TOP)/stamps/views
+	$(call stage,alu_top,7_views_$*,env VIEW=sdc VIEW_MODE=$* $(OPENROAD) flow/common/views.tcl)
+
 # Feed points of the tile's IR run where the top's M7 straps cross its M6
 # straps, written into the tile's sign-off configuration
 tile-power-sources: $(TILE)/6_final.odb

@@ -28,12 +28,20 @@ Clocks and resets
 edge. ``axi_clk`` must be ``clk`` divided by two, with its rising edges on
 rising edges of ``clk``, because paths between the two domains are timed as
 synchronous. Drive both from the same divider at the chip's clock root, and
-balance the two branches to the block's pins.
+balance the two branches to the block's pins so that either clock arrives at
+most 30 ps ahead of the other. The block's timing between the two domains
+allows for that offset in both directions and in every mode.
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous at the pins and may be asserted
 and released independently. Keep ``axi_clk`` running while ``rst_n`` is
 asserted, and ``clk`` running while either reset is asserted, because both
 resets act synchronously after their synchronizers.
+
+In the scan modes ``scan_mode`` bypasses the synchronizers, so the reset pins
+drive the reset logic directly and are timed against their own clocks. Each
+must change no earlier than the mean clock arrival and, in ``capture``, no
+later than 60 ps after it (830 ps in ``shift``), as a register on the chip's
+tree of the same clock would drive it.
 
 Port timing
 -----------

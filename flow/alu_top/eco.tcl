@@ -159,7 +159,7 @@ puts "eco: $smaller_cells delay cells made smaller; [string trim [exec cat $repo
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
   -max_buffer_percent $eco_hold_buffer_percent -verbose
 
-# Hold of the resets and the BIST start, as the test modes time them
+# Hold of the BIST start and the scan inputs, as the test modes time them
 source flow/alu_top/eco_modes.tcl
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
   -max_buffer_percent $eco_hold_buffer_percent -verbose

@@ -170,3 +170,7 @@ set fill_cells {FILLERxp5 FILLER}
 set macro_gds [list build/alu_tile/6_final.gds]
 set macro_without_gds [list $sram_master]
 dict set stage_inputs finish $macro_gds
+
+# Hand-off views, from the final database and its parasitics
+set views_source [setting VIEWS_SOURCE 6_final]
+dict set stage_inputs views [list $build_dir/$views_source.odb $build_dir/$views_source.spef]

@@ -29,6 +29,16 @@ if {$timing_mode eq "shift"} {
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Offset between the clock pins
+# The chip's divider and its two tree branches cannot bring axi_clk to its pin exactly with clk, so
+# the block accepts either clock up to 30 ps ahead of the other. Paths between the two clocks take
+# that offset on top of their uncertainty, in both directions.
+set clock_pin_offset 30
+foreach {launch capture} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {25 + $clock_pin_offset}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $clock_pin_offset}]
+}
+
 # Mode pins
 set hold_mode_pins [expr {$timing_mode ne "flow"}]
 set case_scan_en [expr {$timing_mode eq "shift"}]
@@ -44,7 +54,10 @@ if {$hold_mode_pins} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the drivers out, since the model would count the clock driver into every arc
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 # The specification's transition limit on every pin of the top, the tiles'
 # input pins among them: the tile's timing view gives its inputs no limit
@@ -141,13 +154,24 @@ if {$timing_mode eq "shift"} {
   set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
   set_input_delay {*}$axi_clock -max 830 [get_ports axi_rst_n]
   set_input_delay {*}$axi_clock -min 0 [get_ports axi_rst_n]
+} elseif {$timing_mode in {capture flow}} {
+  # In capture scan_mode bypasses the synchronizers and the tester drives each reset pin in step with
+  # its own clock, so the pins are timed as inputs. Each pin stands in for its synchronizer's last
+  # register, whose paths reach the SRAM enables across the spine in about one period, so it gets
+  # that register's clock to output at the slow corner, 60 ps. The flow's mode takes these terms
+  # too, so that its repairs see capture's setup and hold. Against the asynchronous bound below they
+  # differ only by the capturing register's clock arrival from the mean.
+  set_input_delay {*}$core_clock -max 60 [get_ports rst_n]
+  set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+  set_input_delay {*}$axi_clock -max 60 [get_ports axi_rst_n]
+  set_input_delay {*}$axi_clock -min 0 [get_ports axi_rst_n]
 } else {
-  # The reset pins are asynchronous and meet two-flop synchronizers (in capture, their bypass), so the
-  # wire to them keeps a bound of one clk period in place of a pin budget. The bound counts from the
-  # pin itself, so these delays take no reference pin, whose clock arrival would count in the bound.
+  # The reset pins are asynchronous and meet two-flop synchronizers, so the wire to them keeps a
+  # bound of one clk period in place of a pin budget. The bound counts from the pin itself, so these
+  # delays take no reference pin, whose clock arrival would count in the bound.
   set_input_delay -clock clk 0 [get_ports rst_n]
   set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
   set_max_delay 833.3 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
-  # An asynchronous pin has no hold relation to either clock
+  # An asynchronous pin has no hold relation to either clock while its synchronizer is in use
   set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 }
