@@ -279,9 +279,12 @@ set best_net ""
 set best_distance ""
 set best_arrival ""
 set seen_nets [dict create]
+set nearest_net ""
+set nearest_arrival ""
 dict for {pin_name arrival} $arrivals {
   set arrival_ps [expr {$arrival * 1e12 - $core_mean}]
-  if {$arrival_ps < [lindex $enable_window_ps 0] || $arrival_ps > [lindex $enable_window_ps 1]} {
+  set in_window [expr {$arrival_ps >= [lindex $enable_window_ps 0] && $arrival_ps <= [lindex $enable_window_ps 1]}]
+  if {!$in_window && $nearest_arrival ne "" && abs($arrival_ps) >= abs($nearest_arrival)} {
     continue
   }
   set pin [$block_db findITerm [string map {[ \\[ ] \\]} $pin_name]]
@@ -292,10 +295,9 @@ dict for {pin_name arrival} $arrivals {
     continue
   }
   set net [$pin getNet]
-  if {[dict exists $seen_nets [$net getId]]} {
+  if {$in_window && [dict exists $seen_nets [$net getId]]} {
     continue
   }
-  dict set seen_nets [$net getId] 1
   if {[clock_gate_above $net] ne ""} {
     continue
   }
@@ -303,6 +305,12 @@ dict for {pin_name arrival} $arrivals {
   if {$driver eq "NULL"} {
     continue
   }
+  if {!$in_window} {
+    set nearest_net $net
+    set nearest_arrival $arrival_ps
+    continue
+  }
+  dict set seen_nets [$net getId] 1
   set box [[$driver getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -313,8 +321,19 @@ dict for {pin_name arrival} $arrivals {
     set best_arrival $arrival_ps
   }
 }
+# Take the ungated leaf nearest the mean when none lies in the window. The
+# eleventh pass's placement left none there, and the port-register balance
+# at global route moves the register's arrival afterwards.
+if {$best_net eq "" && $nearest_net ne ""} {
+  puts [format "clock: no ungated leaf of clk arrives within %s ps of the mean; the nearest arrives at %+.1f ps" \
+    $enable_window_ps $nearest_arrival]
+  set best_net $nearest_net
+  set driver_box [[[$best_net getFirstOutput] getInst] getBBox]
+  set best_distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $gate_x) + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $gate_y)}]
+  set best_arrival $nearest_arrival
+}
 if {$best_net eq ""} {
-  error "clock: no ungated leaf of clk arrives within $enable_window_ps ps of the mean"
+  error "clock: no ungated leaf of clk drives a register"
 }
 set enable_clock_pin [$enable_register findITerm CLK]
 set old_net [$enable_clock_pin getNet]

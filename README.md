@@ -164,6 +164,7 @@ platform files are used where they lie (`$PDK_ROOT`, `$FLOW_HOME`).
 | `make tile-place`, `make tile-views` | the tile through placement, and its LEF and Liberty views |
 | `make top-place` | the top through placement |
 | `make tile-final`, `make top-final` | a level through the clock tree, routing, the timing ECO and the final database, GDS, netlist and parasitics; give `NUM_THREADS` the level's recorded count (tile 6, top 12), since placement and routing depend on it. The top's route stage writes its global route first and routes in detail in a session of its own, and a rerun on the same inputs and thread count resumes there (`runs/025`). Its ECO does the same: the main round writes `5_eco_main.odb` and its SPEF, and the touch-up round runs in a session of its own, where a rerun with an unchanged main round begins (`runs/026`). The main session waits with the route stage's database loaded while the touch-up session runs (20.8 GB at its peak): keep about 32 GB free for the top's ECO stage, or run the touch-up round alone with `BLOCK=alu_top NUM_THREADS=12 openroad -no_init -exit -threads 12 flow/alu_top/eco_touch_up.tcl` once `5_eco_main.*` stand (`runs/028`) |
+| `make handoff` | the top's hand-off views from its final database, in `build/alu_top/views/`: the abstract (`alu_top.lef`), a Liberty model for SS, TT and FF (func mode), and an SDC for each mode (func, shift, capture, mbist) with every value resolved, beside the final netlist, SPEF and GDS |
 | `make signoff` | both levels from a clean checkout to GDS at those thread counts, then the sign-off command and the project's own checks (scripts/run_signoff.sh) |
 | `signoff run signoff/alu_top.toml` | the whole sign-off of a level (the top's took 2 hours 10 minutes with 7 jobs, runs/023; the tile's 22 minutes with 4) |
 
