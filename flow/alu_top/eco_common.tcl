@@ -139,6 +139,55 @@ proc eco_legalize {before unlocked} {
   global_connect
 }
 
+proc eco_detailed_route {tag} {
+  # Route in detail. The eleventh pass's main round stopped on a pin that
+  # the router found no access point for (DRT-1231, the SE pin of an input
+  # bank register beside none of the changed cells). Move such a cell two
+  # sites aside, legalized among locked cells, route its nets again and try
+  # once more.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::reports/5_eco_drc_$tag.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt > 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $log -> inst_name]} {
+      error $message
+    }
+    set inst [$::block_db findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$::block_db findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: $tag: no instance $inst_name to move"
+    }
+    set locked {}
+    foreach other [$::block_db getInsts] {
+      if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+        $other setPlacementStatus LOCKED
+        lappend locked $other
+      }
+    }
+    lassign [$inst getLocation] x y
+    set site [expr {round($::site_width * $::dbu)}]
+    $inst setLocation [expr {$x - 2 * $site}] $y
+    detailed_placement
+    foreach other $locked {
+      $other setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set moved [$inst getLocation]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: $tag: [$inst getName] had a pin without access; moved from $x $y to $moved, its nets routed again (attempt $attempt)"
+  }
+}
+
 proc eco_route_changes {before reroute tag} {
   # Route again the nets of every new cell, every cell that moved and every
   # cell whose master changed other than in its Vt flavour, and those in
@@ -179,7 +228,7 @@ proc eco_route_changes {before reroute tag} {
         odb::dbWire_destroy $wire
       }
     }
-    detailed_route -output_drc $::reports/5_eco_drc_$tag.rpt -verbose 1
+    eco_detailed_route $tag
     set violations [drt::detailed_route_num_drvs]
   }
   if {![design_is_routed]} {
