@@ -22,7 +22,8 @@ database, a GDS and a whole sign-off run:
 - **Tile: SIGNOFF PASS** (`runs/018_tile_signoff.rst`), 26 checks, and
   again on the build of `runs/022` (27 checks, `runs/023`), with its IR run
   fed where the top's M7 straps land on its M6 straps (0.390% on VDD and
-  0.430% on VSS against 0.6%).
+  0.430% on VSS against 0.6%), and on the rebuild of the eleventh pass
+  (26 checks, `runs/029`).
 - **Top, eighth pass** (`runs/022`, `runs/023`; RTL 13cd513, flow 7c3eb18,
   ECO 8bce812): routed to GDS, and a whole sign-off run with `--record`
   that FAILS on three items and leaves four open. LVS, DRC (sample),
@@ -75,6 +76,21 @@ database, a GDS and a whole sign-off run:
   and the function checks passed; an `--only ir` run passed (VDD 1.57%,
   VSS 1.69%), and the clock checks had not reported. This database is the pass's result; the eighth
   pass (`runs/023`) stays the last with a whole sign-off verdict.
+- **Top, eleventh pass** (`runs/029`, constraints of commit a3625de, 12
+  threads, rebuilt with the tile on a new machine): paths between `clk`
+  and `axi_clk` carry 30 ps for the offset between the two clock pins, and
+  in `capture` the reset pins are timed against their own clocks (the
+  integration notes, Clocks and resets). The tile came out as before and
+  passed sign-off again. The top reached its detailed route with no
+  overflow and no router violation (extracted: setup -95.6 ps at the slow
+  corner, TNS -11.2 ns, hold -26.1 ps at the fast corner, before the
+  ECO). Its ECO's main round brought setup to +0.2 ps and hold to +5.4 ps
+  on the route's parasitics, and then stopped twice in detailed routing on
+  scan-enable pins that the router found no access point for (DRT-1231);
+  commit d3a5fd3 moves such a cell two sites and routes again. That run
+  had not ended when the session landed, so the pass has no final
+  database, hand-off views, project checks or sign-off run yet, and the
+  tenth pass (`runs/028`) stays the top's latest final database.
 - **Earlier top passes**: the third pass's whole run (`runs/016`) had setup
   -381.0 ps, port skew 88.9 ps and IR drop 16.1% and 17.9%. Passes four to
   seven (`runs/017` to `runs/021`) rebuilt the grid (M8 and M9 meshes, M7
@@ -119,7 +135,7 @@ RTL changes after the freeze, each with the report that asked for it:
 | Latency | at most 9 cycles | 8 | bench `workload`, commit aa4e054 |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% (both levels) | `signoff run`: top runs/016 (RTL 2e93d0a), tile runs/018 |
 | Mutants caught | at least 85% | tile 96.7%; top passes (one survivor in the SRAM wrapper's BIST compare) | runs/018, runs/016 |
-| Tile sign-off | SIGNOFF PASS | PASS, 26 checks; PASS, 27 checks, on the rebuild of runs/025 | runs/018 (layout of runs/011 rebuilt, flow of commit 4dce1e8); runs/025 |
+| Tile sign-off | SIGNOFF PASS | PASS, 26 checks; PASS, 27 checks, on the rebuild of runs/025; PASS, 26 checks, on the rebuild of the eleventh pass | runs/018 (layout of runs/011 rebuilt, flow of commit 4dce1e8); runs/025; runs/029 |
 | Tile setup slack, slow corner, routed | at least 0 | +6.5 ps | runs/018 |
 | Tile hold slack, routed | at least 0 | +8.0 ps (fast corner), +19.4 ps (slow) | runs/018 |
 | Tile slew | at most 320 ps | met (two output inverters swapped to SLVT) | runs/011 |
@@ -143,9 +159,9 @@ RTL changes after the freeze, each with the report that asked for it:
 | Top global-route overflow | none | 0 (second, third and fourth pass); 303 (fifth pass); 0 (sixth, seventh, eighth and tenth pass) | runs/012, runs/014, runs/017; runs/019; runs/020, runs/021, runs/022, runs/025 |
 | Top SLVT share | at most 25% | 1.4% (tenth pass, flow report); 4.0% (second pass), 2.5% (third pass) | runs/028; scripts/vt_share.py, runs/013, runs/014 |
 | Top die | whole even bump pitches | 500 x 300 um (10 x 6) | runs/002 |
-| Idle to peak standard-cell power | at most 15% | 1.3% (3.06 against 227.4 mW; tiles 0.3%, top 2.6%) | scripts/power_ratio.py on the final databases of runs/011 and runs/013 |
-| Scan chains shift end to end | every chain | tile 4 of 4 (runs/011); top 48 of 48 (runs/013, runs/014) | scripts/scan_flush.py |
-| No control output unknown after reset | every control output | tile met (runs/011); top met (runs/013, runs/014) | scripts/reset_xcheck.py |
+| Idle to peak standard-cell power | at most 15% | not run since runs/011 and runs/013 (1.3% then, RTL 04f0769 and 2e93d0a), pending | scripts/power_ratio.py |
+| Scan chains shift end to end | every chain | tile 4 of 4 (eleventh-pass build); top not run since the third pass, whose 48 of 48 (runs/013, runs/014) came before two RTL changes and seven ECO passes, so it stands in `signoff/pending` | scripts/scan_flush.py, runs/029 |
+| No control output unknown after reset | every control output | tile met (eleventh-pass build); top not run since the third pass (met then, runs/013, runs/014), pending | scripts/reset_xcheck.py, runs/029 |
 | Timing closed in every mode | all slack met | tile met; top not met | runs/018, runs/023 |
 
 Top timing figures include paths into and out of the SRAMs, whose view is
