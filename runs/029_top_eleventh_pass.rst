@@ -76,6 +76,12 @@ Top stages
      - no overflow (28.45% usage); setup -72.6 ps (TNS -6.43 ns), hold
        -12.8 ps (SS) and -12.7 ps (FF, TNS -31.9 ps); clk mean 706.6 ps,
        port window 65.1 ps (SS) and 42.6 ps (FF)
+   * - Detailed route (second session, from about 08:00 UTC)
+     - route stage in all 5,404 s
+     - 0 violations after 35 passes; extracted: setup -95.6 ps (TNS
+       -11.23 ns), hold -14.5 ps (SS) and -26.1 ps (FF, TNS -1.71 ns); clk
+       mean 717.8 ps, port window 51.2 ps at SS, worst
+       ``g_imem[1].u_imem.read``
 
 The tree stage first stopped (``make`` run from 06:49 UTC): with the new
 constraints, placement left no ungated leaf of ``clk`` within -20 to +25 ps
@@ -84,12 +90,6 @@ Commit 16ad475 takes the ungated leaf nearest the mean when none lies in the
 window. It arrived at +27.4 ps, with its driver 190.7 um from the spine
 gate, and the stage's setup repair brought the gate's enable from -543.0 ps
 to -2.6 ps.
-   * - Detailed route (second session, from about 08:00 UTC)
-     - route stage in all 5,404 s
-     - 0 violations after 35 passes; extracted: setup -95.6 ps (TNS
-       -11.23 ns), hold -14.5 ps (SS) and -26.1 ps (FF, TNS -1.71 ns); clk
-       mean 717.8 ps, port window 51.2 ps at SS, worst
-       ``g_imem[1].u_imem.read``
 
 Inter-clock and reset-pin paths, before and after the constraints
 -----------------------------------------------------------------
