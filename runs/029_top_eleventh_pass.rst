@@ -182,9 +182,11 @@ route). The cause was not found. Commit d3a5fd3 reads the router's log
 back, moves such a cell two sites aside, legalized among locked cells,
 takes the wires off its nets and routes again, at most three times. In
 that run (from 10:03 UTC) the first move was followed by the same error at
-``g_column[1].header[684]`` SE, a stage-3 register in the spine, and the
-third try was still routing (12,297 violations after its first pass) when
-the session landed; it was stopped then. The pass therefore has no
+``g_column[1].header[684]`` SE, a stage-3 register in the spine. The third
+try did not converge: 12,297 violations after its first pass, then 4,604,
+4,251 and 3,617, and 3,468 from the 21st pass to the 25th, where it was
+stopped at 11:01 UTC. Its DRC report is written only at the end, so where
+those violations lie was not read. The pass therefore has no
 extracted ECO figures, no final database, no hand-off views, and neither
 the project's scripts nor the sign-off command have run on its top.
 

@@ -87,8 +87,8 @@ database, a GDS and a whole sign-off run:
   ECO). Its ECO's main round brought setup to +0.2 ps and hold to +5.4 ps
   on the route's parasitics, and then stopped twice in detailed routing on
   scan-enable pins that the router found no access point for (DRT-1231);
-  commit d3a5fd3 moves such a cell two sites and routes again. That run
-  had not ended when the session landed, so the pass has no final
+  commit d3a5fd3 moves such a cell two sites and routes again, and that
+  route stalled at 3,468 violations and was stopped. The pass has no final
   database, hand-off views, project checks or sign-off run yet, and the
   tenth pass (`runs/028`) stays the top's latest final database.
 - **Earlier top passes**: the third pass's whole run (`runs/016`) had setup
