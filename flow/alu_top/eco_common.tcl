@@ -55,6 +55,14 @@ proc eco_main_key {} {
   return "[file_text $::build_dir/stamps/eco_main] threads $::threads"
 }
 
+# The key of the main round's repairs (its database ahead of the detailed
+# route): the same without the route's sessions (eco_route.tcl,
+# eco_report.tcl)
+proc eco_main_repair_key {} {
+  exec tclsh flow/common/stamp.tcl eco_main_repair $::build_dir/stamps/eco_main_repair
+  return "[file_text $::build_dir/stamps/eco_main_repair] threads $::threads"
+}
+
 proc base_master {name} {
   regsub {_ASAP7_75t_(SL|L|R)$} $name {} name
   return $name
@@ -139,60 +147,13 @@ proc eco_legalize {before unlocked} {
   global_connect
 }
 
-proc eco_detailed_route {tag} {
-  # Route in detail. The eleventh pass's main round stopped on a pin that
-  # the router found no access point for (DRT-1231, the SE pin of an input
-  # bank register beside none of the changed cells). Move such a cell two
-  # sites aside, legalized among locked cells, route its nets again and try
-  # once more.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::reports/5_eco_drc_$tag.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {$attempt > 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $log -> inst_name]} {
-      error $message
-    }
-    set inst [$::block_db findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$::block_db findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: $tag: no instance $inst_name to move"
-    }
-    set locked {}
-    foreach other [$::block_db getInsts] {
-      if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
-        $other setPlacementStatus LOCKED
-        lappend locked $other
-      }
-    }
-    lassign [$inst getLocation] x y
-    set site [expr {round($::site_width * $::dbu)}]
-    $inst setLocation [expr {$x - 2 * $site}] $y
-    detailed_placement
-    foreach other $locked {
-      $other setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    set moved [$inst getLocation]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: $tag: [$inst getName] had a pin without access; moved from $x $y to $moved, its nets routed again (attempt $attempt)"
-  }
-}
-
-proc eco_route_changes {before reroute tag} {
-  # Route again the nets of every new cell, every cell that moved and every
-  # cell whose master changed other than in its Vt flavour, and those in
-  # reroute; returns the counts of swaps, changed cells, nets and router
-  # violations
+proc eco_route_prepare {before reroute tag stem} {
+  # Mark for routing again the nets of every new cell, every cell that
+  # moved and every cell whose master changed other than in its Vt
+  # flavour, and those in reroute; end the incremental global route, take
+  # out those nets' wires and write the database as build/STEM_grt.odb for
+  # the detailed route (eco_route.tcl); returns the counts of swaps,
+  # changed cells and nets
   set changed_cells 0
   set swapped_cells 0
   foreach inst [$::block_db getInsts] {
@@ -219,26 +180,24 @@ proc eco_route_changes {before reroute tag} {
   puts "eco: $tag: $swapped_cells Vt swaps, $changed_cells cells new, moved or resized, [dict size $reroute] nets to route again"
   # The route stage allows congestion and reports it (route.tcl); so does this
   global_route -end_incremental -allow_congestion -congestion_report_file $::reports/5_eco_congestion_$tag.rpt
-  # Route the changed nets in detail; the router keeps the wires of the others
-  set violations 0
-  if {[dict size $reroute] > 0} {
-    dict for {name net} $reroute {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+  # The router keeps the wires of the other nets
+  set unguided 0
+  dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    eco_detailed_route $tag
-    set violations [drt::detailed_route_num_drvs]
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
+    }
   }
-  if {![design_is_routed]} {
-    error "eco: $tag: some nets are not routed"
+  if {$unguided > 0} {
+    error "eco: $tag: $unguided of the nets to route again have no global route in the database"
   }
-  set left [llength [nets_over_strips $::strips]]
-  if {$left > 0} {
-    error "eco: $tag: $left nets still have wires over the open strips"
-  }
-  return [list $swapped_cells $changed_cells [dict size $reroute] $violations]
+  write_db $::build_dir/${stem}_grt.odb.part
+  file rename -force $::build_dir/${stem}_grt.odb.part $::build_dir/${stem}_grt.odb
+  puts "eco: $tag: wrote $::build_dir/${stem}_grt.odb for the detailed route"
+  return [list $swapped_cells $changed_cells [dict size $reroute]]
 }
 
 proc eco_fill_write_extract {stem} {
@@ -262,12 +221,34 @@ proc eco_fill_write_extract {stem} {
   file rename -force $::build_dir/$stem.odb.part $::build_dir/$stem.odb
   file rename -force $::build_dir/$stem.spef.part $::build_dir/$stem.spef
   puts "eco: wrote $::build_dir/$stem.odb and $stem.spef"
-  foreach corner $::repair_corners {
-    read_spef -corner $corner $::build_dir/$stem.spef
-  }
   return $antenna_violations
 }
 
+proc eco_copy_main {} {
+  # The main round's database and parasitics as the stage's result
+  foreach ext {odb spef} {
+    file copy -force $::build_dir/5_eco_main.$ext $::build_dir/5_eco.$ext.part
+  }
+  foreach ext {odb spef} {
+    file rename -force $::build_dir/5_eco.$ext.part $::build_dir/5_eco.$ext
+  }
+}
+
+# SRAM clock pins at the end of a long wire
+# The tree builder hangs some SRAMs on a leaf buffer on the far side of the
+# SRAM row. On the tenth pass's final database g_imem[0] macro[2]'s clock
+# pin lay 125 um of wire from its one-load leaf buffer, around the macro,
+# and saw 238.6 ps of slew and 105.0 ps of wire delay at the slow corner:
+# it was clocked at 843.3 ps against clk's mean of 750.7 ps, 127 ps after
+# the BIST mode register that feeds its write-data selects. Hold repair
+# then delayed those selects (-25.1 ps at the fast corner all the same),
+# and the same delay cells took the select into g_imem[1] macro[2] to
+# -72.5 ps of setup at the slow corner (runs/026). A clock buffer halfway
+# along the wire, in the channel that the pin faces, halves its delay: in
+# an OpenSTA session on that database with placement parasitics, one at
+# g_imem[0] macro[2] took its clock 29 ps earlier at the slow corner and
+# 43 ps at the fast one, and its clock slew from 261 ps to 83 ps. The hold
+# cells that the earlier clock leaves in surplus are made smaller below.
 proc eco_misses {} {
   # Worst setup and hold slack over the repair corners (ps) and the count of
   # slew and capacitance misses

@@ -51,31 +51,6 @@ if {[llength $strips] == 0} {
 block_tile_strips $strips
 define_process_corner -ext_model_index 0 X
 
-proc eco_copy_main {} {
-  # The main round's database and parasitics as the stage's result
-  foreach ext {odb spef} {
-    file copy -force $::build_dir/5_eco_main.$ext $::build_dir/5_eco.$ext.part
-  }
-  foreach ext {odb spef} {
-    file rename -force $::build_dir/5_eco.$ext.part $::build_dir/5_eco.$ext
-  }
-}
-
-# SRAM clock pins at the end of a long wire
-# The tree builder hangs some SRAMs on a leaf buffer on the far side of the
-# SRAM row. On the tenth pass's final database g_imem[0] macro[2]'s clock
-# pin lay 125 um of wire from its one-load leaf buffer, around the macro,
-# and saw 238.6 ps of slew and 105.0 ps of wire delay at the slow corner:
-# it was clocked at 843.3 ps against clk's mean of 750.7 ps, 127 ps after
-# the BIST mode register that feeds its write-data selects. Hold repair
-# then delayed those selects (-25.1 ps at the fast corner all the same),
-# and the same delay cells took the select into g_imem[1] macro[2] to
-# -72.5 ps of setup at the slow corner (runs/026). A clock buffer halfway
-# along the wire, in the channel that the pin faces, halves its delay: in
-# an OpenSTA session on that database with placement parasitics, one at
-# g_imem[0] macro[2] took its clock 29 ps earlier at the slow corner and
-# 43 ps at the fast one, and its clock slew from 261 ps to 83 ps. The hold
-# cells that the earlier clock leaves in surplus are made smaller below.
 proc eco_sram_clock_repeaters {min_distance_um channel_offset_um} {
   set block [ord::get_db_block]
   set count 0
@@ -117,6 +92,9 @@ proc eco_sram_clock_repeaters {min_distance_um channel_offset_um} {
   return $count
 }
 
+# The main round's result, extracted
+report_corner_slack $repair_corners $reports/5_eco_slack_main.txt
+puts "eco: main round, extracted: [string trim [exec cat $reports/5_eco_slack_main.txt]]"
 lassign [eco_misses] setup_wns hold_wns electrical_misses
 set touch_up "not needed"
 set touch_up_figures {}
@@ -169,46 +147,32 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
     report_corner_slack $repair_corners $reports/5_eco_slack_touch_final.txt
     puts "eco: touch-up, after hold repair again and smaller delay cells [string trim [exec cat $reports/5_eco_slack_touch_final.txt]]"
     eco_legalize $before_touch {}
-    set touch_figures [eco_route_changes $before_touch [dict create] touch_up]
-    set touch_antennas [eco_fill_write_extract 5_eco]
+    set touch_figures [eco_route_prepare $before_touch [dict create] touch_up 5_eco]
     set touch_up_figures [list sram_clock_buffers $sram_repeaters clock_pin_changes $touch_clock smaller_delay_cells $touch_smaller \
       vt_swaps [lindex $touch_figures 0] changed_cells [lindex $touch_figures 1] \
-      rerouted_nets [lindex $touch_figures 2] router_violations [lindex $touch_figures 3] \
-      antenna_violations $touch_antennas]
+      rerouted_nets [lindex $touch_figures 2]]
   } message]
   if {$status} {
     set touch_up "failed: [string map {"\n" " "} $message]"
     puts "eco: TOUCH-UP ROUND FAILED, the main round's database and parasitics stand: $message"
-    foreach file [list $build_dir/5_eco.odb.part $build_dir/5_eco.spef.part] {
+    foreach file [list $build_dir/5_eco_grt.odb.part $build_dir/5_eco_grt.odb] {
       file delete -force $file
     }
     eco_copy_main
   } else {
-    set touch_up "done"
+    # The session of the main round routes the database in detail
+    set touch_up "routing"
   }
 } else {
   eco_copy_main
 }
 
-# After a failed touch-up the session's database is not the one written, so
-# the main round's figures stand for the stage
-if {[string match failed* $touch_up]} {
-  file copy -force $reports/5_eco_slack_main.txt $reports/5_eco_slack.txt
-  set channel [open $reports/5_eco_clock_tree.txt w]
-  puts $channel "not reported: the touch-up round failed; the final stage reports the written database"
-  close $channel
-} else {
-  report_corner_slack $repair_corners $reports/5_eco_slack.txt
-  report_clock_arrivals $repair_corners $reports/5_eco_clock_tree.txt
-}
-set channel [open $reports/5_eco.txt w]
-puts -nonewline $channel [exec cat $reports/5_eco_main.txt]
-puts $channel ""
-puts $channel "touch_up $touch_up"
+# The round's outcome and figures, for the main round's session and the
+# report (eco.tcl, eco_report.tcl)
+set figures [list touch_up $touch_up]
 foreach {key value} $touch_up_figures {
-  puts $channel "touch_up_$key $value"
+  lappend figures touch_up_$key $value
 }
+set channel [open $reports/5_eco_touch_up.txt w]
+puts $channel $figures
 close $channel
-foreach file {5_eco_slack 5_eco_clock_tree 5_eco} {
-  puts "eco: [string trim [exec cat $reports/$file.txt]]"
-}
