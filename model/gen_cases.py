@@ -826,8 +826,11 @@ def case_mbist():
         case.mbist_start()
         case.mbist_wait()
 
-    # Stuck bits fail, with the macro in STATUS
-    for memory, macro, bit, value in ((1, 2, 133, 1), (0, 4, 0, 0), (0, 0, 255, 1)):
+    # Stuck bits fail, with the macro in STATUS: one in each of the ten
+    # macros, so that each macro's compare is seen to report
+    for memory, macro, bit, value in ((1, 2, 133, 1), (0, 4, 0, 0), (0, 0, 255, 1),
+                                      (0, 1, 17, 1), (0, 2, 96, 0), (0, 3, 200, 1), (1, 0, 64, 0),
+                                      (1, 1, 31, 1), (1, 3, 250, 0), (1, 4, 128, 1)):
         case.stuck(memory, macro, bit, value)
         case.mbist_start()
         case.mbist_wait()

@@ -134,7 +134,7 @@ RTL changes after the freeze, each with the report that asked for it:
 | Throughput | 1 header per cycle | 1.0 | bench `workload`, commit aa4e054 |
 | Latency | at most 9 cycles | 8 | bench `workload`, commit aa4e054 |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% (both levels) | `signoff run`: top runs/016 (RTL 2e93d0a), tile runs/018 |
-| Mutants caught | at least 85% | tile 96.7%; top passes (one survivor in the SRAM wrapper's BIST compare) | runs/018, runs/016 |
+| Mutants caught | at least 85% | tile 96.7%; top 100% (30 of 30, and 20 of 20 in the second sample), with a stuck bit in each of the ten SRAMs in the BIST case | runs/018, runs/030 |
 | Tile sign-off | SIGNOFF PASS | PASS, 26 checks; PASS, 27 checks, on the rebuild of runs/025; PASS, 26 checks, on the rebuild of the eleventh pass | runs/018 (layout of runs/011 rebuilt, flow of commit 4dce1e8); runs/025; runs/029 |
 | Tile setup slack, slow corner, routed | at least 0 | +6.5 ps | runs/018 |
 | Tile hold slack, routed | at least 0 | +8.0 ps (fast corner), +19.4 ps (slow) | runs/018 |
