@@ -224,31 +224,17 @@ proc eco_fill_write_extract {stem} {
   return $antenna_violations
 }
 
-proc eco_copy_main {} {
-  # The main round's database and parasitics as the stage's result
+proc eco_copy_result {from to} {
+  # A round's database and parasitics (build folder, file name stems) as
+  # another's
   foreach ext {odb spef} {
-    file copy -force $::build_dir/5_eco_main.$ext $::build_dir/5_eco.$ext.part
+    file copy -force $::build_dir/$from.$ext $::build_dir/$to.$ext.part
   }
   foreach ext {odb spef} {
-    file rename -force $::build_dir/5_eco.$ext.part $::build_dir/5_eco.$ext
+    file rename -force $::build_dir/$to.$ext.part $::build_dir/$to.$ext
   }
 }
 
-# SRAM clock pins at the end of a long wire
-# The tree builder hangs some SRAMs on a leaf buffer on the far side of the
-# SRAM row. On the tenth pass's final database g_imem[0] macro[2]'s clock
-# pin lay 125 um of wire from its one-load leaf buffer, around the macro,
-# and saw 238.6 ps of slew and 105.0 ps of wire delay at the slow corner:
-# it was clocked at 843.3 ps against clk's mean of 750.7 ps, 127 ps after
-# the BIST mode register that feeds its write-data selects. Hold repair
-# then delayed those selects (-25.1 ps at the fast corner all the same),
-# and the same delay cells took the select into g_imem[1] macro[2] to
-# -72.5 ps of setup at the slow corner (runs/026). A clock buffer halfway
-# along the wire, in the channel that the pin faces, halves its delay: in
-# an OpenSTA session on that database with placement parasitics, one at
-# g_imem[0] macro[2] took its clock 29 ps earlier at the slow corner and
-# 43 ps at the fast one, and its clock slew from 261 ps to 83 ps. The hold
-# cells that the earlier clock leaves in surplus are made smaller below.
 proc eco_misses {} {
   # Worst setup and hold slack over the repair corners (ps) and the count of
   # slew and capacitance misses

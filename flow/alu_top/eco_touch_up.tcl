@@ -13,8 +13,8 @@
 # and by Vt swaps (the delay cells kept from both), hold, with the same
 # limits, on these parasitics, and routes the changes again. The clock
 # arrivals of the port registers are not balanced again. A round that
-# fails leaves the main round's database and parasitics as the stage's
-# result, and the failure is reported.
+# fails leaves its input's database and parasitics as its result, and the
+# failure is reported.
 
 source flow/common/config.tcl
 source flow/$block/setup.tcl
@@ -22,10 +22,16 @@ source flow/common/corners.tcl
 set_thread_count $threads
 set reports $build_dir/reports
 
+# Round k (ECO_TOUCH_ROUND, from 1) reads the result of the round before
+# (the main round's for the first) and writes 5_eco_touch_k
+set round $::env(ECO_TOUCH_ROUND)
+set input_stem [expr {$round == 1 ? "5_eco_main" : "5_eco_touch_[expr {$round - 1}]"}]
+set output_stem 5_eco_touch_$round
+
 read_corners $repair_corners
-read_db $build_dir/5_eco_main.odb
+read_db $build_dir/$input_stem.odb
 set ::clock_tree_built 1
-set early_spef $build_dir/5_eco_main.spef
+set early_spef $build_dir/$input_stem.spef
 source flow/$block/parasitics.tcl
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
@@ -33,7 +39,7 @@ set_dont_use $flow_dont_use
 unset_dont_use [get_lib_cells [hold_masters]]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/5_eco_main.spef
+  read_spef -corner $corner $build_dir/$input_stem.spef
 }
 
 source flow/alu_top/eco_common.tcl
@@ -92,22 +98,22 @@ proc eco_sram_clock_repeaters {min_distance_um channel_offset_um} {
   return $count
 }
 
-# The main round's result, extracted
-report_corner_slack $repair_corners $reports/5_eco_slack_main.txt
-puts "eco: main round, extracted: [string trim [exec cat $reports/5_eco_slack_main.txt]]"
+# The round's input, extracted
+report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_input.txt
+puts "eco: touch-up $round, input $input_stem, extracted: [string trim [exec cat $reports/5_eco_slack_touch_${round}_input.txt]]"
 lassign [eco_misses] setup_wns hold_wns electrical_misses
 set touch_up "not needed"
 set touch_up_figures {}
 if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
-  puts [format "eco: touch-up round for setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" $setup_wns $hold_wns $electrical_misses]
+  puts [format "eco: touch-up round $round for setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" $setup_wns $hold_wns $electrical_misses]
   set status [catch {
     eco_route_reserves
     remove_fillers
     global_route -start_incremental
     set before_touch [eco_snapshot]
     set sram_repeaters [eco_sram_clock_repeaters 80.0 10.0]
-    report_corner_slack $repair_corners $reports/5_eco_slack_touch_sram_clock.txt
-    puts "eco: touch-up, $sram_repeaters SRAM clock buffers [string trim [exec cat $reports/5_eco_slack_touch_sram_clock.txt]]"
+    report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_sram_clock.txt
+    puts "eco: touch-up, $sram_repeaters SRAM clock buffers [string trim [exec cat $reports/5_eco_slack_touch_${round}_sram_clock.txt]]"
     set_dont_use [get_lib_cells [hold_masters]]
     repair_design -slew_margin 10 -cap_margin 10 -verbose
     unset_dont_use [get_lib_cells [hold_masters]]
@@ -119,14 +125,14 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
     repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap" -repair_tns 100 -verbose
     unset_dont_use [get_lib_cells [hold_masters]]
     unset_dont_touch [get_cells -filter "ref_name =~ HB*"]
-    report_corner_slack $repair_corners $reports/5_eco_slack_touch_setup.txt
-    puts "eco: touch-up, after setup repair [string trim [exec cat $reports/5_eco_slack_touch_setup.txt]]"
+    report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_setup.txt
+    puts "eco: touch-up, after setup repair [string trim [exec cat $reports/5_eco_slack_touch_${round}_setup.txt]]"
     set touch_smaller [shrink_hold_cells]
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
       -max_buffer_percent $eco_hold_buffer_percent -verbose
     incr touch_smaller [shrink_hold_cells]
-    report_corner_slack $repair_corners $reports/5_eco_slack_touch_hold.txt
-    puts "eco: touch-up, after hold repair [string trim [exec cat $reports/5_eco_slack_touch_hold.txt]]"
+    report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_hold.txt
+    puts "eco: touch-up, after hold repair [string trim [exec cat $reports/5_eco_slack_touch_${round}_hold.txt]]"
     # Setup again for the paths that the delay cells cost, then hold again,
     # since the setup repair also sizes cells up (43 on the tenth pass,
     # with the Vt swaps alone asked for) and the hold repair keeps the
@@ -137,42 +143,42 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
     set_dont_touch [get_cells -filter "ref_name =~ HB*"]
     repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -repair_tns 100 -verbose
     unset_dont_touch [get_cells -filter "ref_name =~ HB*"]
-    report_corner_slack $repair_corners $reports/5_eco_slack_touch_swaps.txt
-    puts "eco: touch-up, after the Vt swaps [string trim [exec cat $reports/5_eco_slack_touch_swaps.txt]]"
+    report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_swaps.txt
+    puts "eco: touch-up, after the Vt swaps [string trim [exec cat $reports/5_eco_slack_touch_${round}_swaps.txt]]"
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
       -max_buffer_percent $eco_hold_buffer_percent -verbose
     # Delay cells left in surplus by the earlier SRAM clocks and by this
     # last hold repair, one size smaller where setup still misses
     incr touch_smaller [shrink_hold_cells]
-    report_corner_slack $repair_corners $reports/5_eco_slack_touch_final.txt
-    puts "eco: touch-up, after hold repair again and smaller delay cells [string trim [exec cat $reports/5_eco_slack_touch_final.txt]]"
+    report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_final.txt
+    puts "eco: touch-up, after hold repair again and smaller delay cells [string trim [exec cat $reports/5_eco_slack_touch_${round}_final.txt]]"
     eco_legalize $before_touch {}
-    set touch_figures [eco_route_prepare $before_touch [dict create] touch_up 5_eco]
+    set touch_figures [eco_route_prepare $before_touch [dict create] touch_up_$round $output_stem]
     set touch_up_figures [list sram_clock_buffers $sram_repeaters clock_pin_changes $touch_clock smaller_delay_cells $touch_smaller \
       vt_swaps [lindex $touch_figures 0] changed_cells [lindex $touch_figures 1] \
       rerouted_nets [lindex $touch_figures 2]]
   } message]
   if {$status} {
     set touch_up "failed: [string map {"\n" " "} $message]"
-    puts "eco: TOUCH-UP ROUND FAILED, the main round's database and parasitics stand: $message"
-    foreach file [list $build_dir/5_eco_grt.odb.part $build_dir/5_eco_grt.odb] {
+    puts "eco: TOUCH-UP ROUND $round FAILED, $input_stem stands: $message"
+    foreach file [list $build_dir/${output_stem}_grt.odb.part $build_dir/${output_stem}_grt.odb] {
       file delete -force $file
     }
-    eco_copy_main
+    eco_copy_result $input_stem $output_stem
   } else {
     # The session of the main round routes the database in detail
     set touch_up "routing"
   }
 } else {
-  eco_copy_main
+  eco_copy_result $input_stem $output_stem
 }
 
 # The round's outcome and figures, for the main round's session and the
 # report (eco.tcl, eco_report.tcl)
-set figures [list touch_up $touch_up]
+set figures [list touch_up_$round $touch_up]
 foreach {key value} $touch_up_figures {
-  lappend figures touch_up_$key $value
+  lappend figures touch_up_${round}_$key $value
 }
-set channel [open $reports/5_eco_touch_up.txt w]
+set channel [open $reports/5_eco_touch_up_$round.txt w]
 puts $channel $figures
 close $channel
