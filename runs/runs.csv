@@ -33,3 +33,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instance
 027,alu_top,7a55ea7,signoff (tenth pass; runs/026's database; stopped before its clock checks; IR passes; no verdict),-72.5,-833.2,-25.1,0,0,,92289,runs/027_top_tenth_pass_signoff.rst
 028,alu_top,1214a3d,final (tenth pass; touch-up round again with SRAM clock buffers; flow figures on the extraction),-17.6,-17.9,-7.3,0,0,66105.6,92299,runs/028_top_tenth_pass_sram_clock.rst
 029,alu_top,d3a5fd3,route (eleventh pass; 12 threads; clock-pin offset and capture-mode reset constraints of a3625de; rebuilt with the tile on a new machine; extracted before the ECO; ECO stopped in its detailed route),-95.6,-11226.5,-26.1,0,0,,,runs/029_top_eleventh_pass.rst
+030,alu_top,cc0c036,final (eleventh pass; 12 threads; ECO tries of the detailed route in sessions of their own; extracted),-92.8,-5664.4,-14.9,0,0,66107.6,92214,runs/030_top_eleventh_pass_final.rst

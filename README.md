@@ -14,7 +14,7 @@ hardened once and placed eight times, and `alu_top` (the tiles, the ten
 SRAMs, the spine that broadcasts the header and collects the results, AXI and
 BIST).
 
-![Top, tenth pass, after its ECO with SRAM clock buffers, M7](runs/028_top_final.png)
+![Top, eleventh pass, final database, M7](runs/030_top_final.png)
 
 The tile is signed off; the top is not yet. Both levels have a routed
 database, a GDS and a whole sign-off run:
@@ -87,10 +87,26 @@ database, a GDS and a whole sign-off run:
   ECO). Its ECO's main round brought setup to +0.2 ps and hold to +5.4 ps
   on the route's parasitics, and then stopped twice in detailed routing on
   scan-enable pins that the router found no access point for (DRT-1231);
-  commit d3a5fd3 moves such a cell two sites and routes again, and that
-  route stalled at 3,468 violations and was stopped. The pass has no final
-  database, hand-off views, project checks or sign-off run yet, and the
-  tenth pass (`runs/028`) stays the top's latest final database.
+  commit d3a5fd3 moved such a cell two sites and routed again in the same
+  session, and that route stalled at 3,468 violations. Commit cc0c036
+  runs each try of an ECO round's detailed route in a session of its own,
+  from the database written after the incremental global route, and takes
+  the wires off a failing pin's net for the next try: the main round then
+  routed clean on its third try and the touch-up round on its first
+  (`runs/030`). The final database has setup -92.8 ps at the slow corner
+  (89 staging registers behind `u_cfg_regs.command_table`, whose last
+  repeater, added by the touch-up round, drives 100 loads at 336.6 ps of
+  slew) and hold -14.9 ps at the fast corner (a BIST mode register into an
+  SRAM address, an estimate). `make handoff` wrote the top's LEF, Liberty
+  for SS, TT and FF and an SDC for each mode; scan flush (48 of 48
+  chains), the four-state reset run and the power ratio pass on the top;
+  flat timing and port skew fail. Its whole sign-off run with `--record`
+  (2 h 27 min, 8 jobs) is SIGNOFF OPEN: 25 checks pass (LVS, DRC in the
+  sample, routing, IR drop 1.47% and 1.69%, grid, power, crossings,
+  macros, levels and the function checks among them), and slack,
+  electrical (97 to 111 slew misses a corner), clocks (six clock pins at
+  up to 89.1 ps at TT) and sdc (the capture-mode reset budget that the
+  limits leave out) stay open in `signoff/pending`.
 - **Earlier top passes**: the third pass's whole run (`runs/016`) had setup
   -381.0 ps, port skew 88.9 ps and IR drop 16.1% and 17.9%. Passes four to
   seven (`runs/017` to `runs/021`) rebuilt the grid (M8 and M9 meshes, M7
@@ -146,23 +162,23 @@ RTL changes after the freeze, each with the report that asked for it:
 | Tile instances | 26,000 planned | 19,704 without fill (17,346 at synthesis) | runs/011 |
 | Tile utilization | 50% at the start | 54.6% routed | runs/011 |
 | Tile SLVT share | at most 25% | 7.9% | scripts/vt_share.py on the database of runs/011 |
-| Top sign-off | SIGNOFF PASS | FAIL (eighth pass: 23 passed, 3 failed, 4 open); tenth pass: every check but clocks judged on runs/026's database, slack and electrical open, IR passes (runs/027), and the run on runs/028's database not ended; FAIL (third pass) | runs/023; runs/027, runs/028; runs/016 |
-| Top setup slack, slow corner, routed | at least 0 | -15.3 ps (1 endpoint, an input) sign-off, tenth pass after SRAM clock buffers; -72.5 ps sign-off, tenth pass before them; -22.6 ps sign-off, eighth pass; -381.0 ps sign-off, third pass | runs/028; runs/027; runs/023; runs/016 |
-| Top hold slack, routed | at least 0 | -7.3 ps (fast corner, 11 endpoints), shift mode passes at the slow corner, sign-off, tenth pass after SRAM clock buffers; -25.1 ps sign-off, tenth pass before them; -1.9 ps (function, fast corner), -44.8 ps (shift mode, reset pins), -13.5 ps (BIST mode, mbist_start) sign-off, eighth pass; -66.3 ps sign-off, third pass | runs/028; runs/027; runs/023; runs/016 |
-| Top slew and capacitance | at most 320 ps, 92.16 fF | 2 slew misses at the slow corner (323.5 ps), 18 at the fast corner (worst 341.6 ps, output bank's scan enable), no capacitance miss (tenth pass, sign-off; the same pins after the SRAM clock buffers, worst 340.1 ps); 95 slew misses at the slow corner, worst 376.4 ps (eighth pass, sign-off); 41 slew and 9 capacitance misses (third pass, sign-off) | runs/027, runs/028; runs/023; runs/016 |
-| Top port-register window, slow corner | at most 41.7 ps | 59.6 ps, spine_enable alone (eighth pass, sign-off); 88.9 ps (third pass, sign-off) | runs/023; runs/016 |
-| Tile port registers against the top's, slow corner | within 41.7 ps | 140 outside (241 at the fast corner; g_tile[4] and g_tile[5] clocked at 716 and 722 ps against a top mean of 750 ps), tenth pass; 4,623 outside, third pass | scripts/port_skew.tcl, runs/028; runs/014 |
-| Top static IR drop at the peak workload | at most 1.8% | 1.57% (VDD), 1.69% (VSS) (tenth pass after SRAM clock buffers, sign-off `--only ir`); 1.57% and 1.70% (tenth pass, sign-off of runs/026's database); 1.443% (VDD), 1.881% (VSS) (eighth pass, sign-off); 16.1% and 17.9% (third pass, sign-off) | runs/028; runs/027; runs/023; runs/016, fed at the bump map's points |
-| Top power at the peak workload | | 194.1 mW (eighth pass; tiles counted at 14.81 mW each); 283.9 mW (third pass) | runs/023; runs/016, over the traffic window |
-| Top DRC and routing | clean | DRC and routing pass (tenth pass, sign-off of runs/026's database; DRC passes on runs/028's too); DRC 0 in the command's sample of 300 of 1,500 windows, routing clean (eighth pass, sign-off); 1 router violation (third pass) | runs/023; runs/016 |
-| Top LVS | clean | clean (tenth pass, sign-off, both databases; eighth pass; third pass) | runs/027, runs/028; runs/023; runs/016 |
+| Top sign-off | SIGNOFF PASS | OPEN (eleventh pass: 25 passed, open slack, clocks, electrical and sdc, all on the pending list); FAIL (eighth pass: 23 passed, 3 failed, 4 open); tenth pass: every check but clocks judged on runs/026's database, and the run on runs/028's database not ended; FAIL (third pass) | runs/030; runs/023; runs/027, runs/028; runs/016 |
+| Top setup slack, slow corner, routed | at least 0 | -92.8 ps (89 endpoints, staging selects) sign-off, eleventh pass; -15.3 ps (1 endpoint, an input) sign-off, tenth pass after SRAM clock buffers; -72.5 ps sign-off, tenth pass before them; -22.6 ps sign-off, eighth pass; -381.0 ps sign-off, third pass | runs/030; runs/028; runs/027; runs/023; runs/016 |
+| Top hold slack, routed | at least 0 | -14.9 ps (fast corner, 18 endpoints, BIST mode register into an SRAM address, an estimate; the same in every mode) sign-off, eleventh pass; -7.3 ps (fast corner, 11 endpoints), shift mode passes at the slow corner, sign-off, tenth pass after SRAM clock buffers; -25.1 ps sign-off, tenth pass before them; -1.9 ps (function, fast corner), -44.8 ps (shift mode, reset pins), -13.5 ps (BIST mode, mbist_start) sign-off, eighth pass; -66.3 ps sign-off, third pass | runs/030; runs/028; runs/027; runs/023; runs/016 |
+| Top slew and capacitance | at most 320 ps, 92.16 fF | 97, 106 and 111 slew misses at SS, TT and FF, worst 379.9 ps, no capacitance miss (eleventh pass, sign-off); 2 slew misses at the slow corner (323.5 ps), 18 at the fast corner (worst 341.6 ps, output bank's scan enable), no capacitance miss (tenth pass, sign-off; the same pins after the SRAM clock buffers, worst 340.1 ps); 95 slew misses at the slow corner, worst 376.4 ps (eighth pass, sign-off); 41 slew and 9 capacitance misses (third pass, sign-off) | runs/030; runs/027, runs/028; runs/023; runs/016 |
+| Top port-register window, slow corner | at most 41.7 ps | 33.3 ps at clk, spine_enable (eleventh pass, sign-off); 59.6 ps, spine_enable alone (eighth pass, sign-off); 88.9 ps (third pass, sign-off) | runs/030; runs/023; runs/016 |
+| Tile port registers against the top's, slow corner | within 41.7 ps | 1,412 outside (12 at the fast corner; g_tile[1] and g_tile[5] clocked 44 and 40 ps after the top registers that feed them), eleventh pass; 140 outside (241 at the fast corner; g_tile[4] and g_tile[5] clocked at 716 and 722 ps against a top mean of 750 ps), tenth pass; 4,623 outside, third pass | scripts/port_skew.tcl, runs/030; runs/028; runs/014 |
+| Top static IR drop at the peak workload | at most 1.8% | 1.47% (VDD), 1.69% (VSS) (eleventh pass, sign-off); 1.57% (VDD), 1.69% (VSS) (tenth pass after SRAM clock buffers, sign-off `--only ir`); 1.57% and 1.70% (tenth pass, sign-off of runs/026's database); 1.443% (VDD), 1.881% (VSS) (eighth pass, sign-off); 16.1% and 17.9% (third pass, sign-off) | runs/030; runs/028; runs/027; runs/023; runs/016, fed at the bump map's points |
+| Top power at the peak workload | | 312.5 mW (eleventh pass; tiles counted at 14.81 mW each); 194.1 mW (eighth pass; tiles counted at 14.81 mW each); 283.9 mW (third pass) | runs/030; runs/023; runs/016, over the traffic window |
+| Top DRC and routing | clean | DRC passes in the command's sample of 300 of 1,500 windows (eleventh pass, sign-off); DRC and routing pass (tenth pass, sign-off of runs/026's database; DRC passes on runs/028's too); DRC 0 in the command's sample of 300 of 1,500 windows, routing clean (eighth pass, sign-off); 1 router violation (third pass) | runs/030; runs/027, runs/028; runs/023; runs/016 |
+| Top LVS | clean | clean (eleventh pass, sign-off; tenth pass, sign-off, both databases; eighth pass; third pass) | runs/030; runs/027, runs/028; runs/023; runs/016 |
 | Top global-route overflow | none | 0 (second, third and fourth pass); 303 (fifth pass); 0 (sixth, seventh, eighth and tenth pass) | runs/012, runs/014, runs/017; runs/019; runs/020, runs/021, runs/022, runs/025 |
-| Top SLVT share | at most 25% | 1.4% (tenth pass, flow report); 4.0% (second pass), 2.5% (third pass) | runs/028; scripts/vt_share.py, runs/013, runs/014 |
+| Top SLVT share | at most 25% | 1.3% (eleventh pass, flow report); 1.4% (tenth pass, flow report); 4.0% (second pass), 2.5% (third pass) | runs/030; runs/028; scripts/vt_share.py, runs/013, runs/014 |
 | Top die | whole even bump pitches | 500 x 300 um (10 x 6) | runs/002 |
-| Idle to peak standard-cell power | at most 15% | not run since runs/011 and runs/013 (1.3% then, RTL 04f0769 and 2e93d0a), pending | scripts/power_ratio.py |
-| Scan chains shift end to end | every chain | tile 4 of 4 (eleventh-pass build); top not run since the third pass, whose 48 of 48 (runs/013, runs/014) came before two RTL changes and seven ECO passes, so it stands in `signoff/pending` | scripts/scan_flush.py, runs/029 |
-| No control output unknown after reset | every control output | tile met (eleventh-pass build); top not run since the third pass (met then, runs/013, runs/014), pending | scripts/reset_xcheck.py, runs/029 |
-| Timing closed in every mode | all slack met | tile met; top not met | runs/018, runs/023 |
+| Idle to peak standard-cell power | at most 15% | 0.3% (tiles), 2.1% (top's own cells), 1.2% (block), eleventh pass's final databases | scripts/power_ratio.py, runs/030 |
+| Scan chains shift end to end | every chain | tile 4 of 4, top 48 of 48 (eleventh pass, final databases) | scripts/scan_flush.py, runs/029, runs/030 |
+| No control output unknown after reset | every control output | tile and top met (eleventh pass, final databases) | scripts/reset_xcheck.py, runs/029, runs/030 |
+| Timing closed in every mode | all slack met | tile met; top not met | runs/018, runs/030 |
 
 Top timing figures include paths into and out of the SRAMs, whose view is
 typical-only, so they are estimates, as are the top's power and IR figures.
@@ -179,7 +195,7 @@ platform files are used where they lie (`$PDK_ROOT`, `$FLOW_HOME`).
 | `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the clock-gate check of the RTL (scripts/clock_gate_check.py), the tile through placement with its flow and floorplan checks, early sign-off of both levels, and the project's own checks on damaged inputs |
 | `make tile-place`, `make tile-views` | the tile through placement, and its LEF and Liberty views |
 | `make top-place` | the top through placement |
-| `make tile-final`, `make top-final` | a level through the clock tree, routing, the timing ECO and the final database, GDS, netlist and parasitics; give `NUM_THREADS` the level's recorded count (tile 6, top 12), since placement and routing depend on it. The top's route stage writes its global route first and routes in detail in a session of its own, and a rerun on the same inputs and thread count resumes there (`runs/025`). Its ECO does the same: the main round writes `5_eco_main.odb` and its SPEF, and the touch-up round runs in a session of its own, where a rerun with an unchanged main round begins (`runs/026`). The main session waits with the route stage's database loaded while the touch-up session runs (20.8 GB at its peak): keep about 32 GB free for the top's ECO stage, or run the touch-up round alone with `BLOCK=alu_top NUM_THREADS=12 openroad -no_init -exit -threads 12 flow/alu_top/eco_touch_up.tcl` once `5_eco_main.*` stand (`runs/028`) |
+| `make tile-final`, `make top-final` | a level through the clock tree, routing, the timing ECO and the final database, GDS, netlist and parasitics; give `NUM_THREADS` the level's recorded count (tile 6, top 12), since placement and routing depend on it. The top's route stage writes its global route first and routes in detail in a session of its own, and a rerun on the same inputs and thread count resumes there (`runs/025`). Its ECO does the same: the main round writes its database after the incremental global route (`5_eco_main_grt.odb`), each try of a round's detailed route runs in a session of its own and writes the round's database and SPEF (`5_eco_main.*`, then `5_eco_touch_1.*`), and a rerun with unchanged repairs or an unchanged main round begins there (`runs/030`). The main session waits with the route stage's database loaded while the other sessions run (about 12 GB, and 13.6 GB for a routing try at 12 threads): keep about 32 GB free for the top's ECO stage. A touch-up round alone: `ECO_TOUCH_ROUND=1 BLOCK=alu_top NUM_THREADS=12 openroad -no_init -exit -threads 12 flow/alu_top/eco_touch_up.tcl` once `5_eco_main.*` stand; it writes `5_eco_touch_1_grt.odb`, whose detailed route is the main session's (`runs/030`) |
 | `make handoff` | the top's hand-off views from its final database, in `build/alu_top/views/`: the abstract (`alu_top.lef`), a Liberty model for SS, TT and FF (func mode), and an SDC for each mode (func, shift, capture, mbist) with every value resolved, beside the final netlist, SPEF and GDS |
 | `make signoff` | both levels from a clean checkout to GDS at those thread counts, then the sign-off command and the project's own checks (scripts/run_signoff.sh) |
 | `signoff run signoff/alu_top.toml` | the whole sign-off of a level (the top's took 2 hours 10 minutes with 7 jobs, runs/023; the tile's 22 minutes with 4) |
