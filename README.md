@@ -75,7 +75,7 @@ database, a GDS and a whole sign-off run:
   340.1 ps), and LVS, DRC (sample), grid, macros, crossings, parasitics
   and the function checks passed; an `--only ir` run passed (VDD 1.57%,
   VSS 1.69%), and the clock checks had not reported. This database is the pass's result; the eighth
-  pass (`runs/023`) stays the last with a whole sign-off verdict.
+  pass (`runs/023`) was then the last with a whole sign-off verdict.
 - **Top, eleventh pass** (`runs/029`, constraints of commit a3625de, 12
   threads, rebuilt with the tile on a new machine): paths between `clk`
   and `axi_clk` carry 30 ps for the offset between the two clock pins, and
