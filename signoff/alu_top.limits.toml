@@ -56,12 +56,21 @@ name = ["hdr_out_*"]
 modes = ["func", "capture", "mbist"]
 output_ns = [0.0, 0.375]
 
-# AXI4-Lite, south edge, against axi_clk
+# AXI4-Lite channels, south edge, against axi_clk. axi_rst_n is a reset, not
+# a channel signal: the plan lists it with the clocks and resets, without a budget
 [[timing.port]]
-name = ["axi_*"]
+name = ["axi_aw*", "axi_w*", "axi_b*", "axi_ar*", "axi_rvalid", "axi_rready", "axi_rdata*", "axi_rresp*"]
 modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 0.830]
 output_ns = [0.0, 0.830]
+
+# Reset pins in capture, where scan_mode bypasses the synchronizers: each
+# against its own clock, as the integration notes state (Clocks and resets);
+# asynchronous in func and mbist
+[[timing.port]]
+name = ["rst_n", "axi_rst_n"]
+modes = ["capture"]
+input_ns = [0.0, 0.060]
 
 # Memory BIST pins, south edge, against axi_clk
 [[timing.port]]

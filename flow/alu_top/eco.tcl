@@ -35,58 +35,9 @@ proc eco_session {script} {
   }
   exec {*}$openroad -no_init -exit -threads $::threads $script >@ stdout 2>@ stderr
 }
-# Touch-up rounds: each reads the result of the one before, extracted, and
-# they repeat, up to eco_touch_up_rounds, while a round has repaired and
-# routed. On the eleventh pass one round took the main round's extraction
-# from setup -89.8 ps, hold -20.5 ps and 45 slew or capacitance misses to
-# setup +0.1 ps and hold +5.6 ps on its own estimate, and its extraction to
-# setup -92.8 ps (TNS -5.66 ns) at SS and hold -14.9 ps at FF, with new
-# misses on nets that it had changed: a repeater of its repair_design
-# (wire83759, BUFx16f) drove 100 staging selects behind
-# u_cfg_regs.command_table at 336.6 ps of slew. A second round on that
-# (4 threads) took TNS to -0.81 ns and FF hold to -6.6 ps, but setup to
-# -180.6 ps: its hold repair put an HB4xp67 on 18.6 fF ahead of an SRAM's
-# address (bist_mode of g_imem[0] macro 3 into g_imem[1] macro 3), 325 ps
-# once routed (runs/030). So one round stands until delay cells at the
-# SRAMs' pins are placed at the pins.
-set eco_touch_up_rounds 1
-proc eco_after_main {} {
-  # The touch-up rounds' repairs, their detailed routes, and the report
-  foreach file [glob -nocomplain $::reports/5_eco_touch_up_*.txt] {
-    file delete -force $file
-  }
-  set last 5_eco_main
-  set rounds 0
-  for {set round 1} {$round <= $::eco_touch_up_rounds} {incr round} {
-    set status_file $::reports/5_eco_touch_up_$round.txt
-    set ::env(ECO_TOUCH_ROUND) $round
-    eco_session flow/alu_top/eco_touch_up.tcl
-    set status [file_text $status_file]
-    set stem 5_eco_touch_$round
-    if {[lindex $status 1] eq "routing"} {
-      if {[catch {eco_route_session touch_up_$round $stem} figures]} {
-        puts "eco: TOUCH-UP ROUND $round FAILED in its detailed route, $last stands: $figures"
-        eco_copy_result $last $stem
-        set status [list touch_up_$round "failed: [string map {"\n" " "} $figures]" {*}[lrange $status 2 end]]
-      } else {
-        lassign $figures violations antennas
-        set status [list touch_up_$round done {*}[lrange $status 2 end] \
-          touch_up_${round}_router_violations $violations touch_up_${round}_antenna_violations $antennas]
-      }
-      set channel [open $status_file w]
-      puts $channel $status
-      close $channel
-    }
-    set rounds $round
-    set last $stem
-    if {[lindex $status 1] ne "done"} {
-      break
-    }
-  }
-  eco_copy_result $last 5_eco
-  set ::env(ECO_TOUCH_ROUNDS) $rounds
-  eco_session flow/alu_top/eco_report.tcl
-}
+# The touch-up rounds and the stage report (eco_after_main)
+source flow/alu_top/eco_touch_up_rounds.tcl
+
 if {[file exists $main_stamp] && [file exists $build_dir/5_eco_main.odb] && [file exists $build_dir/5_eco_main.spef]
     && [file exists $reports/5_eco_main.txt] && [file_text $main_stamp] eq [eco_main_key]} {
   puts "eco: the main round's database stands, written on the same inputs and threads ([file_text $main_stamp])"

@@ -32,10 +32,10 @@ set inputs [dict create \
 if {[info exists stage_inputs] && [dict exists $stage_inputs $stage]} {
   dict lappend inputs $stage {*}[dict get $stage_inputs $stage]
 }
-# A level whose ECO runs a touch-up round in a session of its own
-# (flow/LEVEL/eco_touch_up.tcl) keys the main round's database by the
-# stage's inputs other than that round,
-dict set inputs eco_main [lsearch -all -inline -not -exact [concat [dict get $inputs eco] [expr {[info exists stage_inputs] && [dict exists $stage_inputs eco] ? [dict get $stage_inputs eco] : {}}]] flow/$block/eco_touch_up.tcl]
+# A level whose ECO runs touch-up rounds in sessions of their own
+# (flow/LEVEL/eco_touch_up*.tcl) keys the main round's database by the
+# stage's inputs other than those rounds' files,
+dict set inputs eco_main [lsearch -all -inline -not -regexp [concat [dict get $inputs eco] [expr {[info exists stage_inputs] && [dict exists $stage_inputs eco] ? [dict get $stage_inputs eco] : {}}]] {/eco_touch_up[^/]*\.tcl$}]
 # and its repairs (the database written ahead of the detailed route) by
 # those inputs other than the route's own sessions
 dict set inputs eco_main_repair [lsearch -all -inline -not -regexp [dict get $inputs eco_main] {/eco_(route|report)\.tcl$}]
