@@ -61,18 +61,33 @@ proc eco_reconnect {term net} {
   eco_estimate_nets [list $old $net]
 }
 
+proc eco_tiles_worst {terms target_ps} {
+  # The largest distance from the target over every tile and corner
+  set worst 0.0
+  foreach term $terms {
+    set worst [expr {max($worst, [lindex [eco_tile_offsets $term $target_ps] 0])}]
+  }
+  return $worst
+}
+
 proc eco_tile_clock_buffers {slew_limit target_ps levels} {
+  # The tap of each tile's buffer is chosen by the worst tile over all of
+  # them, since the taps load the delay chains that other tiles hang on
   set block [ord::get_db_block]
   set ::eco_mean [dict create]
   foreach corner $::repair_corners {
     dict set ::eco_mean $corner [mean_clock_arrival_at clk $corner]
   }
-  set changes 0
+  set terms {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::tile_master} {
-      continue
+    if {[[$inst getMaster] getName] eq $::tile_master} {
+      lappend terms [$inst findITerm clk]
     }
-    set term [$inst findITerm clk]
+  }
+  puts [format "eco: tile clock, worst tile %.1f ps from the target before" [eco_tiles_worst $terms $target_ps]]
+  set changes 0
+  foreach term $terms {
+    set inst [$term getInst]
     set pin_name [gr_pin_name $term]
     set slew [get_property [get_pins $pin_name] slew_max]
     lassign [eco_tile_offsets $term $target_ps] worst_before offsets_before
@@ -100,9 +115,10 @@ proc eco_tile_clock_buffers {slew_limit target_ps levels} {
     }
     # The buffer's input on each net of the chain above it, the best kept
     set input [eco_input_term $driver]
-    set best_net [$input getNet]
-    lassign [eco_tile_offsets $term $target_ps] best_worst best_offsets
-    set candidate $best_net
+    set first_net [$input getNet]
+    set best_net $first_net
+    set best_worst [eco_tiles_worst $terms $target_ps]
+    set candidate $first_net
     for {set level 0} {$level < $levels} {incr level} {
       set upper_driver [$candidate getFirstOutput]
       if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
@@ -113,20 +129,21 @@ proc eco_tile_clock_buffers {slew_limit target_ps levels} {
         break
       }
       eco_reconnect $input $candidate
-      lassign [eco_tile_offsets $term $target_ps] worst offsets
+      set worst [eco_tiles_worst $terms $target_ps]
       if {$worst < $best_worst - 1.0} {
         set best_net $candidate
         set best_worst $worst
-        set best_offsets $offsets
       }
     }
     if {[$input getNet] ne $best_net} {
       eco_reconnect $input $best_net
     }
+    if {$best_net ne $first_net} {
+      incr changes
+    }
     lassign [eco_tile_offsets $term $target_ps] worst offsets
-    puts [format "eco: tile clock, %s %.1f ps of slew, registers %s ps from the target before, %s after (%s on %s)" \
-      $pin_name $slew $offsets_before $offsets [$driver getName] [$best_net getName]]
-    incr changes
+    puts [format "eco: tile clock, %s %.1f ps of slew, registers %s ps from the target before, %s after (%s on %s); worst tile %.1f ps" \
+      $pin_name $slew $offsets_before $offsets [$driver getName] [$best_net getName] $best_worst]
   }
   return $changes
 }
@@ -210,15 +227,16 @@ proc eco_launch_earlier {min_skew_ps radius_um hold_margin_ps max_registers} {
   set paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0.0]
   foreach path $paths {
     set start [get_property $path startpoint]
-    # Register paths start at a clock pin and end at a register's input
+    # Register paths start at a register's output and end at a register's
+    # input, both clocked by clk
     set end [get_property $path endpoint]
-    if {[string first / [get_full_name $start]] < 0 || [get_property $start lib_pin_name] ne "CLK"
-        || [string first / [get_full_name $end]] < 0
+    if {[string first / [get_full_name $start]] < 0 || [string first / [get_full_name $end]] < 0
+        || [llength [get_pins -quiet [file dirname [get_full_name $start]]/CLK]] == 0
         || [get_full_name [get_property $path startpoint_clock]] ne "clk"
         || [get_full_name [get_property $path endpoint_clock]] ne "clk"} {
       continue
     }
-    set name [get_full_name $start]
+    set name [file dirname [get_full_name $start]]/CLK
     if {[dict exists $seen $name] || [get_property $path slack] >= 0} {
       continue
     }
