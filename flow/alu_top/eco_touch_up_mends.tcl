@@ -23,7 +23,10 @@ proc eco_tile_latency {corner} {
   return [dict get $::eco_tile_latency $corner]
 }
 set ::eco_tile_latency [dict create]
-set eco_tile_clock_slew 40.0
+# Only the pins whose slew costs the tile most (about 27 ps at 195 ps in
+# runs/030's flat check): with 40 ps a first run gave four tiles buffers
+# and taps, and the round's estimate left tiles 4 and 6 about 40 ps late
+set eco_tile_clock_slew 100.0
 set eco_tile_clock_target -5.0
 set eco_hold_cell_distance 20.0
 
@@ -224,20 +227,26 @@ proc eco_pin_slack {pin_name side} {
 proc eco_launch_earlier {min_skew_ps radius_um hold_margin_ps max_registers} {
   set moved 0
   set seen [dict create]
-  set paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0.0]
-  foreach path $paths {
+  # The paths' names first: the path objects go when the netlist changes
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0.0] {
     set start [get_property $path startpoint]
     # Register paths start at a register's output and end at a register's
     # input, both clocked by clk
     set end [get_property $path endpoint]
     if {[string first / [get_full_name $start]] < 0 || [string first / [get_full_name $end]] < 0
         || [llength [get_pins -quiet [file dirname [get_full_name $start]]/CLK]] == 0
+        || [llength [get_pins -quiet [file dirname [get_full_name $end]]/CLK]] == 0
         || [get_full_name [get_property $path startpoint_clock]] ne "clk"
-        || [get_full_name [get_property $path endpoint_clock]] ne "clk"} {
+        || [get_full_name [get_property $path endpoint_clock]] ne "clk"
+        || [get_property $path slack] >= 0} {
       continue
     }
-    set name [file dirname [get_full_name $start]]/CLK
-    if {[dict exists $seen $name] || [get_property $path slack] >= 0} {
+    lappend candidates [list [file dirname [get_full_name $start]]/CLK [file dirname [get_full_name $end]]/CLK]
+  }
+  foreach entry $candidates {
+    lassign $entry name end_clock_name
+    if {[dict exists $seen $name]} {
       continue
     }
     dict set seen $name 1
@@ -257,13 +266,8 @@ proc eco_launch_earlier {min_skew_ps radius_um hold_margin_ps max_registers} {
       continue
     }
     # Launch against capture clock arrival at the endpoint's register
-    set end_inst [get_cells -of_objects $end]
-    set end_clock [get_pins -quiet [get_full_name $end_inst]/CLK]
-    if {[llength $end_clock] == 0} {
-      continue
-    }
     set launch [eco_pin_arrival_ps [gr_pin_name $term] clk SS]
-    set capture [eco_pin_arrival_ps [get_full_name $end_clock] clk SS]
+    set capture [eco_pin_arrival_ps $end_clock_name clk SS]
     set skew [expr {$launch - $capture}]
     if {$skew < $min_skew_ps} {
       continue
