@@ -9,14 +9,11 @@
 # had put on the BIST mode select drove 35 loads at 204.7 ps of slew into a
 # hold delay cell (HB4xp67) of nine loads, 243.7 ps, into an SRAM's write
 # data. So where setup, hold or the electrical limits still miss on the
-# extraction, this round gives the tiles' clock pins buffers of their own,
-# repairs slew and clock-pin slew, moves registers that launch setup misses
-# from late clock leaves onto earlier ones, repairs setup by sizing up and
-# by Vt swaps (the delay cells kept from both) and hold, with the same
-# limits, puts delay cells beside their loads (eco_touch_up_mends.tcl), and
-# routes the changes again. The clock arrivals of the port registers are
-# not balanced again. A round that fails leaves its input's database and
-# parasitics as its result, and the
+# extraction, this round repairs slew, clock-pin slew, setup by sizing up
+# and by Vt swaps (the delay cells kept from both), hold, with the same
+# limits, on these parasitics, and routes the changes again. The clock
+# arrivals of the port registers are not balanced again. A round that
+# fails leaves its input's database and parasitics as its result, and the
 # failure is reported.
 
 source flow/common/config.tcl
@@ -50,7 +47,6 @@ source flow/alu_top/tile_strips.tcl
 source flow/alu_top/clock_balance.tcl
 source flow/alu_top/route_clock_balance.tcl
 source flow/alu_top/eco_clock.tcl
-source flow/alu_top/eco_touch_up_mends.tcl
 set block_db [ord::get_db_block]
 set ::block_db $block_db
 set ::dbu [$block_db getDbUnitsPerMicron]
@@ -115,48 +111,13 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
     remove_fillers
     global_route -start_incremental
     set before_touch [eco_snapshot]
-    # The legalizer, which insert_buffer calls once the parasitics come
-    # from the routes, is set up by a legalization that moves nothing.
-    eco_legalize $before_touch {}
+    set sram_repeaters [eco_sram_clock_repeaters 80.0 10.0]
+    report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_sram_clock.txt
+    puts "eco: touch-up, $sram_repeaters SRAM clock buffers [string trim [exec cat $reports/5_eco_slack_touch_${round}_sram_clock.txt]]"
     set_dont_use [get_lib_cells [hold_masters]]
     repair_design -slew_margin 10 -cap_margin 10 -verbose
     unset_dont_use [get_lib_cells [hold_masters]]
-    # Nets that the round changes are then timed on their global routes or
-    # their placement, every other net on the extraction. Without a source
-    # of parasitics the resizer timed each new or changed net with no wire
-    # (EST-0027): on the eleventh pass this round counted setup +0.1 ps and
-    # hold +5.6 ps, and its extraction came out at -92.8 ps and -14.9 ps
-    # (runs/030). repair_design runs ahead of that: with the routes as its
-    # source it stopped on a net whose global route did not reach all its
-    # pins (RSZ-0074). The nets of the cells that it added or resized are
-    # estimated from their placement.
-    set repaired_nets [dict create]
-    foreach inst [$block_db getInsts] {
-      set name [$inst getName]
-      if {[dict exists $before_touch $name] && [lindex [dict get $before_touch $name] 0] eq [[$inst getMaster] getName]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set repaired_nets [$net getName] $net
-        }
-      }
-    }
-    eco_estimate_nets [dict values $repaired_nets]
-    puts "eco: touch-up, [dict size $repaired_nets] nets of repair_design's cells estimated from their placement"
-    set sram_repeaters [eco_sram_clock_repeaters 80.0 10.0]
-    set tile_clock_changes [eco_tile_clock_buffers $eco_tile_clock_slew $eco_tile_clock_target 3]
-    report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_sram_clock.txt
-    puts "eco: touch-up, $sram_repeaters SRAM clock buffers [string trim [exec cat $reports/5_eco_slack_touch_${round}_sram_clock.txt]]"
     set touch_clock [eco_clock_pin_slew 58.0]
-    set ::eco_port_set [dict create]
-    foreach name [port_registers] {
-      dict set ::eco_port_set $name 1
-    }
-    set launch_moves [eco_launch_earlier 20.0 60.0 $eco_hold_margin 20]
-    report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_launch.txt
-    puts "eco: touch-up, $tile_clock_changes tile clock changes, $launch_moves launching registers moved [string trim [exec cat $reports/5_eco_slack_touch_${round}_launch.txt]]"
     # Setup: a larger drive where slew costs the path, then Vt swaps; the
     # delay cells are kept from both, as in the main round
     set_dont_touch [get_cells -filter "ref_name =~ HB*"]
@@ -184,7 +145,6 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
     unset_dont_touch [get_cells -filter "ref_name =~ HB*"]
     report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_swaps.txt
     puts "eco: touch-up, after the Vt swaps [string trim [exec cat $reports/5_eco_slack_touch_${round}_swaps.txt]]"
-    set hold_moves [eco_hold_cells_at_loads $eco_hold_cell_distance]
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
       -max_buffer_percent $eco_hold_buffer_percent -verbose
     # Delay cells left in surplus by the earlier SRAM clocks and by this
@@ -192,14 +152,9 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
     incr touch_smaller [shrink_hold_cells]
     report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_final.txt
     puts "eco: touch-up, after hold repair again and smaller delay cells [string trim [exec cat $reports/5_eco_slack_touch_${round}_final.txt]]"
-    eco_legalize $before_touch $::eco_hold_moved
-    set clock_moves [dict create]
-    foreach net $::eco_launch_nets {
-      dict set clock_moves [$net getName] $net
-    }
-    set touch_figures [eco_route_prepare $before_touch $clock_moves touch_up_$round $output_stem]
-    set touch_up_figures [list sram_clock_buffers $sram_repeaters tile_clock_changes $tile_clock_changes \
-      launch_moves $launch_moves delay_cells_to_loads $hold_moves clock_pin_changes $touch_clock smaller_delay_cells $touch_smaller \
+    eco_legalize $before_touch {}
+    set touch_figures [eco_route_prepare $before_touch [dict create] touch_up_$round $output_stem]
+    set touch_up_figures [list sram_clock_buffers $sram_repeaters clock_pin_changes $touch_clock smaller_delay_cells $touch_smaller \
       vt_swaps [lindex $touch_figures 0] changed_cells [lindex $touch_figures 1] \
       rerouted_nets [lindex $touch_figures 2]]
   } message]

@@ -4,13 +4,12 @@
 # change here runs the touch-up rounds again on the main round's result.
 # Touch-up rounds: each reads the result of the one before, extracted, and
 # they repeat, up to eco_touch_up_rounds, while a round has repaired and
-# routed. Each round times the nets that it changes on the global routes of
-# the incremental route and every other net on the extraction
-# (eco_touch_up.tcl), puts delay cells beside their loads and gives the
-# tiles' clock pins buffers of their own (eco_touch_up_mends.tcl); the
-# second round mends on the extraction what the first one's estimates
-# missed.
-set eco_touch_up_rounds 2
+# routed. One round stands: its estimates time the nets that it changes with
+# no wire, and a second round on the eleventh pass's result traded TNS for a
+# worse worst path (runs/030); a trial that timed them on routes and
+# placement, with two rounds, ended further from closure (runs/031, files in
+# flow/alu_top/trials/).
+set eco_touch_up_rounds 1
 proc eco_after_main {} {
   # The touch-up rounds' repairs, their detailed routes, and the report
   foreach file [glob -nocomplain $::reports/5_eco_touch_up_*.txt] {

@@ -1,3 +1,5 @@
+# Trial, outside the build: this file ran as flow/alu_top/eco_touch_up_mends.tcl at commit
+# 7c1f63d (make build/alu_top/5_eco.odb NUM_THREADS=12, runs/031).
 # Top ECO, touch-up round: tile clock pins, late launching registers and
 # delay cells far from their loads
 # Sourced by eco_touch_up.tcl, after eco_clock.tcl, on the extraction of the
