@@ -105,8 +105,19 @@ database, a GDS and a whole sign-off run:
   sample, routing, IR drop 1.47% and 1.69%, grid, power, crossings,
   macros, levels and the function checks among them), and slack,
   electrical (97 to 111 slew misses a corner), clocks (six clock pins at
-  up to 89.1 ps at TT) and sdc (the capture-mode reset budget that the
-  limits leave out) stay open in `signoff/pending`.
+  up to 89.1 ps at TT) and sdc stay open in `signoff/pending`. With the
+  limits' capture budget for the reset pins (0 to 60 ps against their own
+  clocks), sdc passes on this database (`runs/031`). A trial of the
+  touch-up round (`runs/031`: changed nets timed on routes and placement,
+  a buffer at a tile's clock pin, a launching register moved onto an
+  earlier leaf, delay cells beside their loads, two rounds) ended at
+  setup -72.6 ps but hold -46.4 ps at the fast corner and a port-register
+  window of 101.4 ps; the flow keeps the eleventh pass's round, and the
+  trial's files stay in `flow/alu_top/trials/` (they run at commit
+  7c1f63d). The eleventh pass's final database is the block's result.
+  A whole sign-off run on it with the new limits (`runs/031`) is SIGNOFF
+  OPEN: 26 checks pass, sdc among them, and slack, clocks and electrical
+  stay open.
 - **Earlier top passes**: the third pass's whole run (`runs/016`) had setup
   -381.0 ps, port skew 88.9 ps and IR drop 16.1% and 17.9%. Passes four to
   seven (`runs/017` to `runs/021`) rebuilt the grid (M8 and M9 meshes, M7
@@ -162,7 +173,7 @@ RTL changes after the freeze, each with the report that asked for it:
 | Tile instances | 26,000 planned | 19,704 without fill (17,346 at synthesis) | runs/011 |
 | Tile utilization | 50% at the start | 54.6% routed | runs/011 |
 | Tile SLVT share | at most 25% | 7.9% | scripts/vt_share.py on the database of runs/011 |
-| Top sign-off | SIGNOFF PASS | OPEN (eleventh pass: 25 passed, open slack, clocks, electrical and sdc, all on the pending list); FAIL (eighth pass: 23 passed, 3 failed, 4 open); tenth pass: every check but clocks judged on runs/026's database, and the run on runs/028's database not ended; FAIL (third pass) | runs/030; runs/023; runs/027, runs/028; runs/016 |
+| Top sign-off | SIGNOFF PASS | OPEN (eleventh pass, with the reset pins' capture budget: 26 passed, open slack, clocks and electrical, all on the pending list); OPEN (eleventh pass, earlier limits: 25 passed, sdc open too); FAIL (eighth pass: 23 passed, 3 failed, 4 open); tenth pass: every check but clocks judged on runs/026's database, and the run on runs/028's database not ended; FAIL (third pass) | runs/031; runs/030; runs/023; runs/027, runs/028; runs/016 |
 | Top setup slack, slow corner, routed | at least 0 | -92.8 ps (89 endpoints, staging selects) sign-off, eleventh pass; -15.3 ps (1 endpoint, an input) sign-off, tenth pass after SRAM clock buffers; -72.5 ps sign-off, tenth pass before them; -22.6 ps sign-off, eighth pass; -381.0 ps sign-off, third pass | runs/030; runs/028; runs/027; runs/023; runs/016 |
 | Top hold slack, routed | at least 0 | -14.9 ps (fast corner, 18 endpoints, BIST mode register into an SRAM address, an estimate; the same in every mode) sign-off, eleventh pass; -7.3 ps (fast corner, 11 endpoints), shift mode passes at the slow corner, sign-off, tenth pass after SRAM clock buffers; -25.1 ps sign-off, tenth pass before them; -1.9 ps (function, fast corner), -44.8 ps (shift mode, reset pins), -13.5 ps (BIST mode, mbist_start) sign-off, eighth pass; -66.3 ps sign-off, third pass | runs/030; runs/028; runs/027; runs/023; runs/016 |
 | Top slew and capacitance | at most 320 ps, 92.16 fF | 97, 106 and 111 slew misses at SS, TT and FF, worst 379.9 ps, no capacitance miss (eleventh pass, sign-off); 2 slew misses at the slow corner (323.5 ps), 18 at the fast corner (worst 341.6 ps, output bank's scan enable), no capacitance miss (tenth pass, sign-off; the same pins after the SRAM clock buffers, worst 340.1 ps); 95 slew misses at the slow corner, worst 376.4 ps (eighth pass, sign-off); 41 slew and 9 capacitance misses (third pass, sign-off) | runs/030; runs/027, runs/028; runs/023; runs/016 |
