@@ -105,7 +105,7 @@ database, a GDS and a whole sign-off run:
   sample, routing, IR drop 1.47% and 1.69%, grid, power, crossings,
   macros, levels and the function checks among them), and slack,
   electrical (97 to 111 slew misses a corner), clocks (six clock pins at
-  up to 89.1 ps at TT) and sdc stay open in `signoff/pending`. With the
+  up to 89.1 ps at TT) and sdc were open. With the
   limits' capture budget for the reset pins (0 to 60 ps against their own
   clocks), sdc passes on this database (`runs/031`). A trial of the
   touch-up round (`runs/031`: changed nets timed on routes and placement,
