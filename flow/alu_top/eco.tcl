@@ -101,6 +101,17 @@ if {$resume_grt} {
   set ::block_db $block_db
   set ::dbu [$block_db getDbUnitsPerMicron]
 
+  # The tiles' clock pins (eco_tile_clock.tcl) and the repeater trees of
+  # wide fanouts (eco_fanout.tcl)
+  source flow/alu_top/eco_fanout.tcl
+  source flow/alu_top/eco_tile_clock.tcl
+  set tile_clock_nets [eco_tile_clock_edits]
+  foreach net $tile_clock_nets {
+    dict set reroute [$net getName] $net
+  }
+  lassign [eco_fanout_trees] fanout_trees fanout_buffers
+  puts "eco: $fanout_trees fanout trees built again, $fanout_buffers buffers"
+
   # Clock-pin slew
   # Sign-off holds register clock pins to 60 ps at the typical corner. On the
   # eighth pass the clk_en registers of tiles 1 to 3 shared their tiles'
@@ -199,10 +210,23 @@ if {$resume_grt} {
 
 
   # Legalize, write the database for the detailed route
+  # The nets to route again are looked up again by name, since the edits
+  # above take cells and nets out of the database
+  set named [dict create]
+  dict for {name net} $reroute {
+    set found [$block_db findNet $name]
+    if {$found ne "NULL"} {
+      dict set named $name $found
+    }
+  }
+  set reroute $named
   eco_legalize $before $unlocked
   lassign [eco_route_prepare $before $reroute main 5_eco_main] swapped_cells changed_cells rerouted_nets
   set channel [open $reports/5_eco_main_repairs.txt w]
   puts $channel "strip_nets [llength $strip_nets]"
+  puts $channel "tile_clock_nets [llength $tile_clock_nets]"
+  puts $channel "fanout_trees $fanout_trees"
+  puts $channel "fanout_buffers $fanout_buffers"
   puts $channel "vt_swaps $swapped_cells"
   puts $channel "smaller_delay_cells $smaller_cells"
   puts $channel "changed_cells $changed_cells"

@@ -114,6 +114,45 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
     set sram_repeaters [eco_sram_clock_repeaters 80.0 10.0]
     report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_sram_clock.txt
     puts "eco: touch-up, $sram_repeaters SRAM clock buffers [string trim [exec cat $reports/5_eco_slack_touch_${round}_sram_clock.txt]]"
+    # The first round gives the main round's repeater trees their roots and
+    # moves the registers that drive them; the later rounds split the nets
+    # that the round before left over the slew limit (eco_touch_up_roots.tcl)
+    source flow/alu_top/eco_fanout.tcl
+    source flow/alu_top/eco_touch_up_roots.tcl
+    set touch_reroute [dict create]
+    set root_nets {}
+    set launch_nets {}
+    set split_nets {}
+    if {$round == 1} {
+      set root_nets [eco_fanout_roots]
+      set launch_nets [eco_launch_from_leaf_input]
+    } else {
+      set split_nets [eco_split_slew_nets]
+    }
+    foreach net [concat $root_nets $launch_nets $split_nets] {
+      dict set touch_reroute [$net getName] $net
+    }
+    # A net whose pins change in the database keeps its extracted
+    # parasitics, and one that the resizer changes was timed with no wire
+    # (EST-0027): in the first round the nets changed here, and from here on
+    # the resizer's, are estimated from their placement, every other net
+    # keeps its extraction. The later rounds' splits serve scan enables,
+    # which the modes hold constant, and keep the timing without wires:
+    # there est::estimate_parasitic_net stopped with a segmentation fault
+    # (in computeAverageCutResistance), in a session where the resizer had
+    # not yet inserted a cell. The legalizer, which the resizer calls once
+    # the parasitics have a source, is set up by a legalization that moves
+    # nothing.
+    if {$round == 1} {
+      est::set_parasitics_src placement
+      foreach net [concat $root_nets $launch_nets $split_nets] {
+        est::estimate_parasitic_net [get_nets [string map {\\ ""} [$net getName]]]
+      }
+      sta::delays_invalid
+    }
+    eco_legalize $before_touch {}
+    report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_roots.txt
+    puts "eco: touch-up, [expr {[llength $root_nets] / 2}] tree roots, [expr {[llength $launch_nets] / 2}] launch moves, [llength [lsearch -all -inline -regexp [lmap net $split_nets {$net getName}] {^eco_slew_split_}]] split buffers [string trim [exec cat $reports/5_eco_slack_touch_${round}_roots.txt]]"
     set_dont_use [get_lib_cells [hold_masters]]
     repair_design -slew_margin 10 -cap_margin 10 -verbose
     unset_dont_use [get_lib_cells [hold_masters]]
@@ -153,8 +192,16 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical_misses > 0} {
     report_corner_slack $repair_corners $reports/5_eco_slack_touch_${round}_final.txt
     puts "eco: touch-up, after hold repair again and smaller delay cells [string trim [exec cat $reports/5_eco_slack_touch_${round}_final.txt]]"
     eco_legalize $before_touch {}
-    set touch_figures [eco_route_prepare $before_touch [dict create] touch_up_$round $output_stem]
-    set touch_up_figures [list sram_clock_buffers $sram_repeaters clock_pin_changes $touch_clock smaller_delay_cells $touch_smaller \
+    set named [dict create]
+    dict for {name net} $touch_reroute {
+      set found [$block_db findNet $name]
+      if {$found ne "NULL"} {
+        dict set named $name $found
+      }
+    }
+    set touch_figures [eco_route_prepare $before_touch $named touch_up_$round $output_stem]
+    set touch_up_figures [list sram_clock_buffers $sram_repeaters tree_roots [expr {[llength $root_nets] / 2}] \
+      launch_moves [expr {[llength $launch_nets] / 2}] clock_pin_changes $touch_clock smaller_delay_cells $touch_smaller \
       vt_swaps [lindex $touch_figures 0] changed_cells [lindex $touch_figures 1] \
       rerouted_nets [lindex $touch_figures 2]]
   } message]

@@ -4,12 +4,13 @@
 # change here runs the touch-up rounds again on the main round's result.
 # Touch-up rounds: each reads the result of the one before, extracted, and
 # they repeat, up to eco_touch_up_rounds, while a round has repaired and
-# routed. One round stands: its estimates time the nets that it changes with
-# no wire, and a second round on the eleventh pass's result traded TNS for a
-# worse worst path (runs/030); a trial that timed them on routes and
-# placement, with two rounds, ended further from closure (runs/031, files in
-# flow/alu_top/trials/).
-set eco_touch_up_rounds 1
+# routed. The first round gives the main round's repeater trees their roots
+# and moves the registers that drive them; the second splits the nets that
+# the first round's slew repair left over the limit, and repairs the hold
+# that its SRAM clock buffers cost, on its extraction (runs/032). A trial
+# that timed every changed net on routes and placement, with two rounds,
+# ended further from closure (runs/031, files in flow/alu_top/trials/).
+set eco_touch_up_rounds 2
 proc eco_after_main {} {
   # The touch-up rounds' repairs, their detailed routes, and the report
   foreach file [glob -nocomplain $::reports/5_eco_touch_up_*.txt] {
