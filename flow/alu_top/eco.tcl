@@ -101,14 +101,8 @@ if {$resume_grt} {
   set ::block_db $block_db
   set ::dbu [$block_db getDbUnitsPerMicron]
 
-  # The tiles' clock pins (eco_tile_clock.tcl) and the repeater trees of
-  # wide fanouts (eco_fanout.tcl)
+  # Repeater trees of wide fanouts (eco_fanout.tcl)
   source flow/alu_top/eco_fanout.tcl
-  source flow/alu_top/eco_tile_clock.tcl
-  set tile_clock_nets [eco_tile_clock_edits]
-  foreach net $tile_clock_nets {
-    dict set reroute [$net getName] $net
-  }
   lassign [eco_fanout_trees] fanout_trees fanout_buffers
   puts "eco: $fanout_trees fanout trees built again, $fanout_buffers buffers"
 
@@ -224,7 +218,6 @@ if {$resume_grt} {
   lassign [eco_route_prepare $before $reroute main 5_eco_main] swapped_cells changed_cells rerouted_nets
   set channel [open $reports/5_eco_main_repairs.txt w]
   puts $channel "strip_nets [llength $strip_nets]"
-  puts $channel "tile_clock_nets [llength $tile_clock_nets]"
   puts $channel "fanout_trees $fanout_trees"
   puts $channel "fanout_buffers $fanout_buffers"
   puts $channel "vt_swaps $swapped_cells"

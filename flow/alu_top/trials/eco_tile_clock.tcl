@@ -1,3 +1,6 @@
+# Trial, outside the build: this file ran as flow/alu_top/eco_tile_clock.tcl,
+# sourced by the main round of eco.tcl, at commit 42e88ba
+# (make build/alu_top/5_eco.odb NUM_THREADS=12, runs/032).
 # Top ECO: the tiles' clock pins
 # Sourced by eco.tcl (main round), after route_clock_balance.tcl and
 # eco_fanout.tcl, whose procedures it uses.
@@ -35,13 +38,13 @@
 #   outside the window: that buffer becomes the SLVT flavour of its size,
 #   which leaves its footprint and wires, for the load that tile 5 adds.
 #
-# These edits do not reach their aim (runs/032). The ECO's incremental
+# These edits did not reach their aim (runs/032). The ECO's incremental
 # global route laid the changed clock nets on M2 and M3 (the route stage's
 # clock nets use M4 and up), and once extracted tile 1's pin came 629.3 ps
 # at SS with 242.8 ps of slew (81 ps of wire from its buffer), tile 5's
 # 570.6 ps with 121.0 ps and tile 7's 601.4 ps: the port-skew check put
 # tiles 1, 5 and 7 at 802.1, 735.9 and 747.7 ps against 753.4, 736.4 and
-# 721.2 ps before.
+# 721.2 ps before. The flow no longer runs them.
 #
 # Each edit checks the database that it was written for; a database whose
 # tree differs stops the stage.
