@@ -34,4 +34,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instance
 028,alu_top,1214a3d,final (tenth pass; touch-up round again with SRAM clock buffers; flow figures on the extraction),-17.6,-17.9,-7.3,0,0,66105.6,92299,runs/028_top_tenth_pass_sram_clock.rst
 029,alu_top,d3a5fd3,route (eleventh pass; 12 threads; clock-pin offset and capture-mode reset constraints of a3625de; rebuilt with the tile on a new machine; extracted before the ECO; ECO stopped in its detailed route),-95.6,-11226.5,-26.1,0,0,,,runs/029_top_eleventh_pass.rst
 030,alu_top,cc0c036,final (eleventh pass; 12 threads; ECO tries of the detailed route in sessions of their own; extracted),-92.8,-5664.4,-14.9,0,0,66107.6,92214,runs/030_top_eleventh_pass_final.rst
-031,alu_top,7c1f63d,ECO trial (two touch-up rounds with routed estimates, tile clock buffer, launch moves, delay cells at loads; not kept),-72.6,-5319.2,-46.4,0,0,,,runs/031_top_touch_up_trial.rst
+031,alu_top,7c1f63d,ECO trial (two touch-up rounds with routed estimates; tile clock buffer; launch moves; delay cells at loads; not kept),-72.6,-5319.2,-46.4,0,0,,,runs/031_top_touch_up_trial.rst
+032,alu_top,42e88ba,final (twelfth pass; 12 threads; fanout trees; roots; launch moves; slew splits; tile clock edits; two touch-up rounds; extracted; not the block's result),0.4,0.0,-9.9,0,0,66152.1,92577,runs/032_top_twelfth_pass.rst

@@ -114,10 +114,40 @@ database, a GDS and a whole sign-off run:
   setup -72.6 ps but hold -46.4 ps at the fast corner and a port-register
   window of 101.4 ps; the flow keeps the eleventh pass's round, and the
   trial's files stay in `flow/alu_top/trials/` (they run at commit
-  7c1f63d). The eleventh pass's final database is the block's result.
-  A whole sign-off run on it with the new limits (`runs/031`) is SIGNOFF
-  OPEN: 26 checks pass, sdc among them, and slack, clocks and electrical
-  stay open.
+  7c1f63d). A whole sign-off run on the eleventh pass's final database
+  with the new limits (`runs/031`) is SIGNOFF OPEN: 26 checks pass, sdc
+  among them, and slack, clocks and electrical stay open.
+- **Top, twelfth pass** (`runs/032`, ECO of commit 42e88ba on the
+  eleventh pass's route database, 12 threads): the main round builds the
+  buffer trees of the four outputs with 512 or more loads again (the
+  staging select of `command_table` and its complement, a read select,
+  a merge register's complement) as clusters of 32 loads behind a chain of
+  repeaters, and changed three tiles' clock pins; the first touch-up round
+  gives each tree's driver a root buffer and moves the registers that drive
+  the trees onto their leaf buffers' inputs; a second round splits the
+  nets left over the slew limit. Extracted, the final database has setup
+  +0.4 ps at the slow corner and hold -9.9 ps at the fast corner (two SRAM
+  address pins behind a BIST mode register, an estimate), and 4 slew
+  misses in the stage's report (output ports), against -92.8 ps, -14.9 ps
+  and 114 for the eleventh pass. The tile clock edits made tiles 1 and 7
+  26 to 49 ps later instead of earlier, since the ECO's router laid the
+  changed clock nets on M2 and M3: the port-skew check counts 3,506 tile
+  port registers outside the window at the slow corner (1,412 before), and
+  the project's flat timing has hold -53.7 ps in shift mode at the fast
+  corner, into `g_tile[1]`'s scan inputs. A sign-off run of slack,
+  electrical and clocks on it (`runs/032`),
+  which times the tiles by their views, has setup -0.1 ps at one input,
+  hold -9.9 ps at three SRAM address pins in every mode, and 4 slew
+  misses at the slow corner only (worst 343.3 ps);
+  its clocks check had not reported when the session landed. The eleventh
+  pass's final database stays the block's result and the source of the
+  hand-off views: the twelfth is ahead on every sign-off figure judged,
+  but the project's flat timing, which times the tiles flat, finds hold
+  misses of up to 53.7 ps into a late tile, and a hold miss does not
+  yield to a slower clock.
+  The tile clock edits are out of the flow (`flow/alu_top/trials/`, run
+  at commit 42e88ba); the committed ECO, trees, roots and splits without
+  them, has not yet been run end to end.
 - **Earlier top passes**: the third pass's whole run (`runs/016`) had setup
   -381.0 ps, port skew 88.9 ps and IR drop 16.1% and 17.9%. Passes four to
   seven (`runs/017` to `runs/021`) rebuilt the grid (M8 and M9 meshes, M7
@@ -173,12 +203,12 @@ RTL changes after the freeze, each with the report that asked for it:
 | Tile instances | 26,000 planned | 19,704 without fill (17,346 at synthesis) | runs/011 |
 | Tile utilization | 50% at the start | 54.6% routed | runs/011 |
 | Tile SLVT share | at most 25% | 7.9% | scripts/vt_share.py on the database of runs/011 |
-| Top sign-off | SIGNOFF PASS | OPEN (eleventh pass, with the reset pins' capture budget: 26 passed, open slack, clocks and electrical, all on the pending list); OPEN (eleventh pass, earlier limits: 25 passed, sdc open too); FAIL (eighth pass: 23 passed, 3 failed, 4 open); tenth pass: every check but clocks judged on runs/026's database, and the run on runs/028's database not ended; FAIL (third pass) | runs/031; runs/030; runs/023; runs/027, runs/028; runs/016 |
-| Top setup slack, slow corner, routed | at least 0 | -92.8 ps (89 endpoints, staging selects) sign-off, eleventh pass; -15.3 ps (1 endpoint, an input) sign-off, tenth pass after SRAM clock buffers; -72.5 ps sign-off, tenth pass before them; -22.6 ps sign-off, eighth pass; -381.0 ps sign-off, third pass | runs/030; runs/028; runs/027; runs/023; runs/016 |
-| Top hold slack, routed | at least 0 | -14.9 ps (fast corner, 18 endpoints, BIST mode register into an SRAM address, an estimate; the same in every mode) sign-off, eleventh pass; -7.3 ps (fast corner, 11 endpoints), shift mode passes at the slow corner, sign-off, tenth pass after SRAM clock buffers; -25.1 ps sign-off, tenth pass before them; -1.9 ps (function, fast corner), -44.8 ps (shift mode, reset pins), -13.5 ps (BIST mode, mbist_start) sign-off, eighth pass; -66.3 ps sign-off, third pass | runs/030; runs/028; runs/027; runs/023; runs/016 |
-| Top slew and capacitance | at most 320 ps, 92.16 fF | 97, 106 and 111 slew misses at SS, TT and FF, worst 379.9 ps, no capacitance miss (eleventh pass, sign-off); 2 slew misses at the slow corner (323.5 ps), 18 at the fast corner (worst 341.6 ps, output bank's scan enable), no capacitance miss (tenth pass, sign-off; the same pins after the SRAM clock buffers, worst 340.1 ps); 95 slew misses at the slow corner, worst 376.4 ps (eighth pass, sign-off); 41 slew and 9 capacitance misses (third pass, sign-off) | runs/030; runs/027, runs/028; runs/023; runs/016 |
+| Top sign-off | SIGNOFF PASS | OPEN (eleventh pass, with the reset pins' capture budget: 26 passed, open slack, clocks and electrical, all on the pending list); twelfth pass, not the block's result: `--only` slack, electrical and clocks, slack and electrical open, clocks not reported when the session landed; OPEN (eleventh pass, earlier limits: 25 passed, sdc open too); FAIL (eighth pass: 23 passed, 3 failed, 4 open); tenth pass: every check but clocks judged on runs/026's database, and the run on runs/028's database not ended; FAIL (third pass) | runs/031; runs/032; runs/030; runs/023; runs/027, runs/028; runs/016 |
+| Top setup slack, slow corner, routed | at least 0 | -92.8 ps (89 endpoints, staging selects) sign-off, eleventh pass; -0.1 ps (1 endpoint, an input) sign-off `--only`, twelfth pass; -15.3 ps (1 endpoint, an input) sign-off, tenth pass after SRAM clock buffers; -72.5 ps sign-off, tenth pass before them; -22.6 ps sign-off, eighth pass; -381.0 ps sign-off, third pass | runs/030; runs/032; runs/028; runs/027; runs/023; runs/016 |
+| Top hold slack, routed | at least 0 | -14.9 ps (fast corner, 18 endpoints, BIST mode register into an SRAM address, an estimate; the same in every mode) sign-off, eleventh pass; -9.9 ps (fast corner, 3 endpoints, the same kind of path) sign-off `--only`, twelfth pass, with -53.7 ps in shift mode into `g_tile[1]` in the project's flat timing; -7.3 ps (fast corner, 11 endpoints), shift mode passes at the slow corner, sign-off, tenth pass after SRAM clock buffers; -25.1 ps sign-off, tenth pass before them; -1.9 ps (function, fast corner), -44.8 ps (shift mode, reset pins), -13.5 ps (BIST mode, mbist_start) sign-off, eighth pass; -66.3 ps sign-off, third pass | runs/030; runs/032; runs/028; runs/027; runs/023; runs/016 |
+| Top slew and capacitance | at most 320 ps, 92.16 fF | 97, 106 and 111 slew misses at SS, TT and FF, worst 379.9 ps, no capacitance miss (eleventh pass, sign-off); 4 slew misses at the slow corner, none at TT and FF, worst 343.3 ps at output ports (twelfth pass, sign-off `--only`); 2 slew misses at the slow corner (323.5 ps), 18 at the fast corner (worst 341.6 ps, output bank's scan enable), no capacitance miss (tenth pass, sign-off; the same pins after the SRAM clock buffers, worst 340.1 ps); 95 slew misses at the slow corner, worst 376.4 ps (eighth pass, sign-off); 41 slew and 9 capacitance misses (third pass, sign-off) | runs/030; runs/032; runs/027, runs/028; runs/023; runs/016 |
 | Top port-register window, slow corner | at most 41.7 ps | 33.3 ps at clk, spine_enable (eleventh pass, sign-off); 59.6 ps, spine_enable alone (eighth pass, sign-off); 88.9 ps (third pass, sign-off) | runs/030; runs/023; runs/016 |
-| Tile port registers against the top's, slow corner | within 41.7 ps | 1,412 outside (12 at the fast corner; g_tile[1] and g_tile[5] clocked 44 and 40 ps after the top registers that feed them), eleventh pass; 140 outside (241 at the fast corner; g_tile[4] and g_tile[5] clocked at 716 and 722 ps against a top mean of 750 ps), tenth pass; 4,623 outside, third pass | scripts/port_skew.tcl, runs/030; runs/028; runs/014 |
+| Tile port registers against the top's, slow corner | within 41.7 ps | 1,412 outside (12 at the fast corner; g_tile[1] and g_tile[5] clocked 44 and 40 ps after the top registers that feed them), eleventh pass; 3,506 outside (1,985 at the fast corner; g_tile[1] and g_tile[7] clocked 90 and 53 ps after them), twelfth pass; 140 outside (241 at the fast corner; g_tile[4] and g_tile[5] clocked at 716 and 722 ps against a top mean of 750 ps), tenth pass; 4,623 outside, third pass | scripts/port_skew.tcl, runs/030; runs/032; runs/028; runs/014 |
 | Top static IR drop at the peak workload | at most 1.8% | 1.47% (VDD), 1.69% (VSS) (eleventh pass, sign-off); 1.57% (VDD), 1.69% (VSS) (tenth pass after SRAM clock buffers, sign-off `--only ir`); 1.57% and 1.70% (tenth pass, sign-off of runs/026's database); 1.443% (VDD), 1.881% (VSS) (eighth pass, sign-off); 16.1% and 17.9% (third pass, sign-off) | runs/030; runs/028; runs/027; runs/023; runs/016, fed at the bump map's points |
 | Top power at the peak workload | | 312.5 mW (eleventh pass; tiles counted at 14.81 mW each); 194.1 mW (eighth pass; tiles counted at 14.81 mW each); 283.9 mW (third pass) | runs/030; runs/023; runs/016, over the traffic window |
 | Top DRC and routing | clean | DRC passes in the command's sample of 300 of 1,500 windows (eleventh pass, sign-off); DRC and routing pass (tenth pass, sign-off of runs/026's database; DRC passes on runs/028's too); DRC 0 in the command's sample of 300 of 1,500 windows, routing clean (eighth pass, sign-off); 1 router violation (third pass) | runs/030; runs/027, runs/028; runs/023; runs/016 |
@@ -206,7 +236,7 @@ platform files are used where they lie (`$PDK_ROOT`, `$FLOW_HOME`).
 | `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the clock-gate check of the RTL (scripts/clock_gate_check.py), the tile through placement with its flow and floorplan checks, early sign-off of both levels, and the project's own checks on damaged inputs |
 | `make tile-place`, `make tile-views` | the tile through placement, and its LEF and Liberty views |
 | `make top-place` | the top through placement |
-| `make tile-final`, `make top-final` | a level through the clock tree, routing, the timing ECO and the final database, GDS, netlist and parasitics; give `NUM_THREADS` the level's recorded count (tile 6, top 12), since placement and routing depend on it. The top's route stage writes its global route first and routes in detail in a session of its own, and a rerun on the same inputs and thread count resumes there (`runs/025`). Its ECO does the same: the main round writes its database after the incremental global route (`5_eco_main_grt.odb`), each try of a round's detailed route runs in a session of its own and writes the round's database and SPEF (`5_eco_main.*`, then `5_eco_touch_1.*`), and a rerun with unchanged repairs or an unchanged main round begins there (`runs/030`). The main session waits with the route stage's database loaded while the other sessions run (about 12 GB, and 13.6 GB for a routing try at 12 threads): keep about 32 GB free for the top's ECO stage. A touch-up round alone: `ECO_TOUCH_ROUND=1 BLOCK=alu_top NUM_THREADS=12 openroad -no_init -exit -threads 12 flow/alu_top/eco_touch_up.tcl` once `5_eco_main.*` stand; it writes `5_eco_touch_1_grt.odb`, whose detailed route is the main session's (`runs/030`) |
+| `make tile-final`, `make top-final` | a level through the clock tree, routing, the timing ECO and the final database, GDS, netlist and parasitics; give `NUM_THREADS` the level's recorded count (tile 6, top 12), since placement and routing depend on it. The top's route stage writes its global route first and routes in detail in a session of its own, and a rerun on the same inputs and thread count resumes there (`runs/025`). Its ECO does the same: the main round writes its database after the incremental global route (`5_eco_main_grt.odb`), each try of a round's detailed route runs in a session of its own and writes the round's database and SPEF (`5_eco_main.*`, then `5_eco_touch_1.*` and `5_eco_touch_2.*` for the two touch-up rounds), and a rerun with unchanged repairs or an unchanged main round begins there (`runs/030`). The main session waits with the route stage's database loaded while the other sessions run (about 12 GB, and 13.6 GB for a routing try at 12 threads): keep about 32 GB free for the top's ECO stage. A touch-up round alone: `ECO_TOUCH_ROUND=1 BLOCK=alu_top NUM_THREADS=12 openroad -no_init -exit -threads 12 flow/alu_top/eco_touch_up.tcl` once `5_eco_main.*` stand; it writes `5_eco_touch_1_grt.odb`, whose detailed route is the main session's (`runs/030`) |
 | `make handoff` | the top's hand-off views from its final database, in `build/alu_top/views/`: the abstract (`alu_top.lef`), a Liberty model for SS, TT and FF (func mode), and an SDC for each mode (func, shift, capture, mbist) with every value resolved, beside the final netlist, SPEF and GDS |
 | `make signoff` | both levels from a clean checkout to GDS at those thread counts, then the sign-off command and the project's own checks (scripts/run_signoff.sh) |
 | `signoff run signoff/alu_top.toml` | the whole sign-off of a level (the top's took 2 hours 10 minutes with 7 jobs, runs/023; the tile's 22 minutes with 4) |
