@@ -217,10 +217,10 @@ Sign-off
 - electrical OPEN, 21 of 25 items: 4 slew misses at SS in each mode
   (``scan_out[32]`` 343.3 ps, ``scan_out[36]`` 326.6 ps, and two more),
   none at TT and FF; no capacitance miss.
-- clocks: had not reported when the session landed (08:30 UTC; in the
-  whole run of ``runs/031`` it reported last, after 10,270 s), so the
-  clock-pin slew and the top's port-register window of this database are
-  not judged.
+- clocks: not reported; the run was stopped at 08:29 UTC, 73 minutes in,
+  to land (in the whole run of ``runs/031`` this check reported last,
+  after 10,270 s), so the clock-pin slew and the top's port-register
+  window of this database are not judged.
 
 The issue's rows
 ----------------
@@ -247,7 +247,7 @@ The issue's rows
    * - Clock-pin slew at TT, sign-off
      - 70.7 ps (eighth pass)
      - 89.1 ps
-     - not judged (run not ended)
+     - not judged (run stopped)
    * - Tile port registers outside 41.7 ps
      - 140 at SS, 241 at FF
      - 1,412 at SS, 12 at FF

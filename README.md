@@ -139,7 +139,7 @@ database, a GDS and a whole sign-off run:
   which times the tiles by their views, has setup -0.1 ps at one input,
   hold -9.9 ps at three SRAM address pins in every mode, and 4 slew
   misses at the slow corner only (worst 343.3 ps);
-  its clocks check had not reported when the session landed. The eleventh
+  the run was stopped before its clocks check reported. The eleventh
   pass's final database stays the block's result and the source of the
   hand-off views: the twelfth is ahead on every sign-off figure judged,
   but the project's flat timing, which times the tiles flat, finds hold
@@ -203,7 +203,7 @@ RTL changes after the freeze, each with the report that asked for it:
 | Tile instances | 26,000 planned | 19,704 without fill (17,346 at synthesis) | runs/011 |
 | Tile utilization | 50% at the start | 54.6% routed | runs/011 |
 | Tile SLVT share | at most 25% | 7.9% | scripts/vt_share.py on the database of runs/011 |
-| Top sign-off | SIGNOFF PASS | OPEN (eleventh pass, with the reset pins' capture budget: 26 passed, open slack, clocks and electrical, all on the pending list); twelfth pass, not the block's result: `--only` slack, electrical and clocks, slack and electrical open, clocks not reported when the session landed; OPEN (eleventh pass, earlier limits: 25 passed, sdc open too); FAIL (eighth pass: 23 passed, 3 failed, 4 open); tenth pass: every check but clocks judged on runs/026's database, and the run on runs/028's database not ended; FAIL (third pass) | runs/031; runs/032; runs/030; runs/023; runs/027, runs/028; runs/016 |
+| Top sign-off | SIGNOFF PASS | OPEN (eleventh pass, with the reset pins' capture budget: 26 passed, open slack, clocks and electrical, all on the pending list); twelfth pass, not the block's result: `--only` slack, electrical and clocks, slack and electrical open, the run stopped before clocks reported; OPEN (eleventh pass, earlier limits: 25 passed, sdc open too); FAIL (eighth pass: 23 passed, 3 failed, 4 open); tenth pass: every check but clocks judged on runs/026's database, and the run on runs/028's database not ended; FAIL (third pass) | runs/031; runs/032; runs/030; runs/023; runs/027, runs/028; runs/016 |
 | Top setup slack, slow corner, routed | at least 0 | -92.8 ps (89 endpoints, staging selects) sign-off, eleventh pass; -0.1 ps (1 endpoint, an input) sign-off `--only`, twelfth pass; -15.3 ps (1 endpoint, an input) sign-off, tenth pass after SRAM clock buffers; -72.5 ps sign-off, tenth pass before them; -22.6 ps sign-off, eighth pass; -381.0 ps sign-off, third pass | runs/030; runs/032; runs/028; runs/027; runs/023; runs/016 |
 | Top hold slack, routed | at least 0 | -14.9 ps (fast corner, 18 endpoints, BIST mode register into an SRAM address, an estimate; the same in every mode) sign-off, eleventh pass; -9.9 ps (fast corner, 3 endpoints, the same kind of path) sign-off `--only`, twelfth pass, with -53.7 ps in shift mode into `g_tile[1]` in the project's flat timing; -7.3 ps (fast corner, 11 endpoints), shift mode passes at the slow corner, sign-off, tenth pass after SRAM clock buffers; -25.1 ps sign-off, tenth pass before them; -1.9 ps (function, fast corner), -44.8 ps (shift mode, reset pins), -13.5 ps (BIST mode, mbist_start) sign-off, eighth pass; -66.3 ps sign-off, third pass | runs/030; runs/032; runs/028; runs/027; runs/023; runs/016 |
 | Top slew and capacitance | at most 320 ps, 92.16 fF | 97, 106 and 111 slew misses at SS, TT and FF, worst 379.9 ps, no capacitance miss (eleventh pass, sign-off); 4 slew misses at the slow corner, none at TT and FF, worst 343.3 ps at output ports (twelfth pass, sign-off `--only`); 2 slew misses at the slow corner (323.5 ps), 18 at the fast corner (worst 341.6 ps, output bank's scan enable), no capacitance miss (tenth pass, sign-off; the same pins after the SRAM clock buffers, worst 340.1 ps); 95 slew misses at the slow corner, worst 376.4 ps (eighth pass, sign-off); 41 slew and 9 capacitance misses (third pass, sign-off) | runs/030; runs/032; runs/027, runs/028; runs/023; runs/016 |
